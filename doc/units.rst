@@ -1,0 +1,208 @@
+Pordenone-BB unit interfaces
+============================
+
+The units meet only at the ports listed in ``rtl/pordenone_bb.sv``. This page
+gives the cycle rules at those ports. Behaviour seen from outside the block is
+in the interface document; numbers given there are not repeated here. "Pulse"
+means high for exactly one ``clk_core`` cycle. "Edge ``E``" is the rising edge
+of ``clk_core`` that ends the cycle in which a signal is seen.
+
+Clocks and gates
+----------------
+
+``core_regs`` runs on the free-running ``clk_core``. Every other unit runs on
+its own gated clock from a ``clock_gate`` in the top. ``core_regs`` computes
+the gate enables from flops only:
+
+================= ===============================================================
+Gate              Enable
+================= ===============================================================
+channel ``c``     ``chan_enable[c] | chan_start[c] | chan_cfg_write[c]``
+intake            ``|chan_enable``
+loop              ``|dump_pending | loop_busy | fs_read_req``
+scorer            ``scorer_busy | pred_write | scorer_start | score_read_last``
+history           ``history_busy | tic_event | host_read_req | scorer_busy |
+                  |chan_start``
+stream            ``stream_busy | tic_event``
+================= ===============================================================
+
+A unit therefore sees every pulse addressed to it at the edge that ends the
+pulse. A unit's ``busy`` output must stay high for as long as the unit needs
+its clock for work that no pulse starts.
+
+All units reset from ``core_rst_n`` (asynchronous assertion). Memories and the
+bridge's read-data and response registers have no reset.
+
+Sample path
+-----------
+
+``sample_intake`` has two stages: the capture register at the pins and one
+copy register per channel (``copy_data[c]``, ``copy_valid[c]``). The channel
+adds the mixer register (stage 3) and the accumulators (stage 4). NCO outputs
+used by the mixer (carrier index of each antenna and the early, prompt and late
+chips) are registered and belong to the same sample as the copy register.
+
+Channel
+-------
+
+``cfg_write``
+   Pulse with ``cfg_index`` and ``cfg_wdata``. The register is written at edge
+   ``E``. Index 0 PRN, 1 CODE_RATE, 2 CODE_PHASE, 3 CARRIER_RATE, 4 to 6
+   OFFSET1 to OFFSET3, 7 STATUS (read-only, writes ignored).
+
+``cfg_rdata``
+   Combinational read of the register selected by ``cfg_index``; offsets are
+   sign-extended, STATUS is ``{30'b0, dump_pending, ready}``.
+
+``start``
+   Pulse in the first cycle in which ``enable`` reads 1 after a 0. Initializes
+   the channel at edge ``E`` and begins the seek.
+
+``enable``
+   Level. While 0 the channel takes no samples, and ``dump_pending`` reads 0.
+
+``wb_valid``
+   Pulse with ``wb_carrier_rate``, ``wb_code_rate`` and ``wb_offset[0..2]``
+   (OFFSET1 to OFFSET3). All five registers are written at edge ``E``, except one
+   that ``cfg_write`` writes in the same cycle, which takes ``cfg_wdata``.
+
+``dump_pending``
+   ``pending_q & enable``. Set at the edge that completes a dump; cleared by
+   ``dump_ack`` (pulse from the loop engine) or a start. A dump that completes
+   in the cycle of ``dump_ack`` leaves it set and is no overrun. A dump that
+   completes while it reads 1 otherwise pulses ``dump_overrun``.
+
+``dump_values``
+   Twelve 24-bit values in index order P0.I, P0.Q, P1.I, P1.Q, P2.I, P2.Q,
+   P3.I, P3.Q, E.I, E.Q, L.I, L.Q, stable from one dump to the next.
+
+Snapshot outputs
+   ``prn``, ``ready``, ``code_chip`` (``n``), ``code_frac`` (``f``),
+   ``carrier_phase`` (``p``), ``carrier_rate``, ``code_rate``, ``offset[0..2]``
+   and ``single_difference[b] = offset[b][23:8]``, all straight from registers.
+
+Dump gather and loop engine
+---------------------------
+
+``gather_channel`` and ``gather_pair`` are registered outputs of the loop engine
+in cycle ``t``; ``gather_data`` carries that pair in cycle ``t+2`` (two register
+stages in ``dump_gather``: a 4-to-1 stage within groups of four channels, then a
+stage across groups and pairs).
+
+========= ==================================================
+Pair      ``gather_data``
+========= ==================================================
+0 to 3    ``{16'b0, Pa.I, Pa.Q}``
+4         ``{16'b0, E.I, E.Q}``
+5         ``{16'b0, L.I, L.Q}``
+6         ``{carrier_rate, code_rate}``
+7         ``{16'b0, offset[0], offset[1]}``
+8         ``{40'b0, offset[2]}``
+========= ==================================================
+
+``dump_ack``
+   Pulse for the served channel once all pairs of its dump have been gathered.
+
+``wb_valid``
+   May be high only in a cycle in which ``wb_inhibit`` is 0; the engine holds a
+   write-back until then. ``state_valid_set`` pulses in the same cycle as
+   ``wb_valid``.
+
+Cancel
+   A dump is cancelled if ``chan_enable`` of its channel reads 0 in any cycle
+   from its selection to its write-back. A cancelled dump writes nothing: no
+   ``wb_valid``, no ``state_valid_set``, no filter-state write.
+
+``state_valid``
+   Kept in ``core_regs``: cleared by reset and by ``chan_start``, set by
+   ``state_valid_set``. When both come in one cycle the start wins.
+
+``fs_read_req``
+   Level from ``core_regs`` with ``fs_read_addr``; the engine returns
+   ``fs_read_data`` with a ``fs_read_done`` pulse, at most 64 cycles later, and
+   serves a request once: ``core_regs`` drops the request in the cycle after
+   ``fs_read_done``.
+
+``busy``
+   From the selection of a dump until its write-back or cancel, and while a
+   filter-state read is being served.
+
+Phase history
+-------------
+
+``tic_event``
+   Pulse from ``core_regs``, from the ``tic`` pin register, in the cycle after
+   the rising edge is registered. ``tic_count`` already counts this tic in that
+   cycle, and ``write_row`` is the row that this tic writes.
+
+Tic write
+   At edge ``E`` of ``tic_event`` the history latches its write request unless
+   ``hold`` is 1. It writes the six memories that the scorer does not read in
+   the next cycle and the other three in the cycle after (all nine at once when
+   the scorer is idle), then advances ``write_row`` and the valid-epoch counts.
+
+``wb_inhibit``
+   ``tic_event | tic_write_pending``. While it is high no channel register may
+   change (loop write-backs and ``chan_cfg_write`` wait), so the fields written
+   equal the snapshot that the stream takes at edge ``E`` of ``tic_event``.
+
+Scorer reads
+   ``history_read``, ``history_baseline`` and ``history_row`` are registered
+   outputs of the scorer in cycle ``t``. The history drives the three memories
+   ``k = 3b + s`` (``s`` = 0 to 2) with them in cycle ``t``, and loads each one's
+   data into ``dout[k]`` at edge ``t+2`` (the read-data register at the memory
+   pins). The scorer's second read-data stage loads from ``dout`` at edge
+   ``t+3``.
+
+``host_read_req``
+   Level from ``core_regs`` with ``host_read_addr = {k[3:0], row[7:0], half}``;
+   the history reads memory ``k`` in a cycle that the scorer leaves free and
+   returns the 32-bit half with a ``host_read_done`` pulse; ``core_regs`` drops
+   the request in the cycle after. ``dout[k]`` is loaded by host reads too.
+
+``valid_epochs[s]``
+   Nine-bit counts, cleared by ``chan_start[s]``, raised at each tic write for
+   enabled slots, saturating at 256. Slots ``s >= N`` read 0.
+
+Scorer
+------
+
+``pred_write``
+   Pulse with ``pred_index = 12b + s`` and ``pred_wdata``. ``pred_rdata`` is the
+   shadow register at ``pred_index``, combinational.
+
+``start``, ``score_read_last``
+   Pulses. ``score_rdata`` is ``SCORE[score_index]`` sign-extended,
+   combinational. ``core_regs`` pulses ``score_read_last`` when it completes a
+   read of ``SCORE[11]``.
+
+``done``
+   Pulse when a candidate's scores enter the score registers. ``unread`` is set
+   by it and cleared by ``score_read_last``. ``candidate_count`` counts ``done``
+   pulses; ``candidate_cycles`` is the number of cycles between the last two.
+
+``busy``
+   A candidate active or pending.
+
+Measurement stream
+------------------
+
+At edge ``E`` of ``tic_event`` the stream takes its snapshot (channel values,
+``tic_count``, ``write_row``, ``history_hold``, ``chan_enable``,
+``state_valid``, ``dump_overrun_flags``) unless a record is in progress, in
+which case it pulses ``skipped``. ``busy`` is high from the snapshot until the
+last word is taken. Output registers and a skid register drive the pins;
+``meas_ready`` only selects between them.
+
+Bridge
+------
+
+The hclk side raises ``bridge_req`` with ``bridge_addr``, ``bridge_wdata`` and
+``bridge_write`` held stable until the request falls. ``core_regs``
+synchronizes it with ``sync_2ff``, performs the access once, loads
+``bridge_rdata`` and ``bridge_error`` and then raises ``bridge_ack``; it lowers
+the acknowledge after the synchronized request falls. The hclk side
+synchronizes ``bridge_ack`` with a ``sync_2ff`` that resets to 1 and raises no
+request until it reads 0. The hclk side's view of the core reset is a
+``reset_sync`` on ``hclk`` reset by the ``rst_core_n`` pin, followed by a
+``sync_2ff``; both are bypassed in ``test_mode``.
