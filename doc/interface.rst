@@ -173,7 +173,8 @@ Normalization
 
 Reciprocal
    For ``d > 0`` with bit length ``k+1``, ``u = d << (15-k)`` lies in
-   [2\ :sup:`15`, 2\ :sup:`16`). With ``j = u[14:11]`` and ``t = u[10:0]``,
+   [2\ :sup:`15`, 2\ :sup:`16`); for ``k > 15`` this is a right shift by
+   ``k - 15`` that drops the low bits. With ``j = u[14:11]`` and ``t = u[10:0]``,
    ``R(d) = C0[j] - ((C1[j]*t) >> 11)``, where ``C0[j] = round(2^15 / (1 + j/16))``
    for ``j`` = 0 to 16 and ``C1[j] = C0[j] - C0[j+1]``. ``R(d) * 2^-(15+k)``
    approximates ``1/d``.
@@ -398,8 +399,8 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] TIC, [1] CANDIDATE_DONE, [2] DUMP_OVERRUN (any bit of
-       ``DUMP_OVERRUN`` set), [3] MEAS_OVERRUN
+     - [0] TIC, [1] CANDIDATE_DONE, [2] DUMP_OVERRUN, [3] MEAS_OVERRUN;
+       each bit is set by its event and cleared by writing 1
    * - 0x0014
      - IRQ_ENABLE
      - RW
@@ -457,7 +458,7 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - PRN
      - RW
      - 0
-     - [5:0] PRN of channel ``c``, used at its start
+     - [5:0] PRN of channel ``c``, used at its start; bits 31:6 read 0
    * - 0x0104 + 0x20c
      - CODE_RATE
      - RW
@@ -467,7 +468,8 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - CODE_PHASE
      - RW
      - 0
-     - [25:16] start chip, [15:0] start fraction; used at the start
+     - [25:16] start chip, [15:0] start fraction; used at the start; bits
+       31:26 read 0
    * - 0x010C + 0x20c
      - CARRIER_RATE
      - RW

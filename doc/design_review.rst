@@ -1,0 +1,123 @@
+Pordenone-BB design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has a failing case, the fix now in the plan or
+the specification, and the testbench run or flow run that covers it. Findings
+R1 to R8 come from the first review of the plan, C1 to C6 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The shadow writes and the start of the first candidate after reset, or
+       after the scorer has idled, reach a scorer whose gate is closed and are
+       lost.
+     - serious
+     - Every unit gate opens for one cycle on each register write into its
+       unit; the scorer gate also opens on the start.
+     - testbench run ``scorer``: first candidate after reset and a candidate
+       after idling, both against the expected scores
+   * - R2
+     - With the loop engine gated off most of the time, a tic write issued by
+       the engine would be lost and the row would keep data 256 epochs old.
+     - serious
+     - The history unit issues the tic writes, and its gate holds a
+       tic-write-pending flag until the ninth write.
+     - testbench run ``history``: tics at random phases against dumps, every
+       row compared
+   * - R3
+     - The east column of SRAMs has no routing escape (296 tracks against 290
+       to 800 nets).
+     - serious
+     - Both columns open onto a 170 um central corridor; the east column is
+       flush with the core's east edge.
+     - global route of the first floorplan, congestion map in ``runs/``
+   * - R4
+     - A core reset during a transfer holds ``hreadyout`` low; a short AHB reset
+       after an acknowledge lets the next read return stale data.
+     - serious
+     - The slave keeps its own view of the core reset and ends a transfer in
+       flight with ERROR; its acknowledge synchronizer resets to busy and no
+       request is raised until it reads low.
+     - testbench run ``resets``
+   * - R5
+     - The filter-state SRAM has no reset, so a new channel's first dump reads
+       random state; a disabled channel's pending dump writes the old
+       satellite's rates into the reprogrammed channel.
+     - serious
+     - A state-valid flag per channel, cleared by reset and by a start, makes
+       the engine use zero state and software's rates; a disable withdraws the
+       pending dump.
+     - testbench run ``channels``; gate-level runs from random and all-ones
+       memories
+   * - R6
+     - An outline sized for ten channels gives 48.7% utilization at eight.
+     - minor
+     - The core is sized from the synthesis at the chosen channel count.
+     - floorplan check in CI
+   * - R7
+     - The size limit (62,000 cells) is twice the planned 31,000.
+     - minor
+     - None in the limits: it is the size check's ceiling. The channel count
+       is chosen from the synthesized count, reported against 31,000.
+     - cell count at every synthesis, in ``runs/``
+   * - R8
+     - The limits bound neither insertion delay nor skew.
+     - minor
+     - None in the limits, whose figures leave out the SRAM clock pins. A
+       project script holds every ``clk_core`` sink to 3.0 ns and 0.6 ns at
+       every corner.
+     - clock script on every routed layout
+   * - C1
+     - Software disables a channel two cycles after the engine starts its dump
+       and re-enables it on a new satellite; the engine's write-back up to 64
+       cycles later gives the new satellite the old rates and sets state-valid.
+     - serious
+     - A dump is cancelled when its channel reads disabled in any cycle from
+       its selection to its write-back; a cancelled dump writes nothing.
+     - testbench run ``channels``: disable during the engine's work, re-enable
+       within 64 cycles
+   * - C2
+     - With a two-stage synchronizer on ``hresetn``, an address phase in the
+       first cycle after release is not seen and the write is lost with OKAY.
+     - serious
+     - ``hresetn`` is released synchronously, as the AHB protocol requires, and
+       resets the slave directly; its recovery is timed as an ``hclk`` input.
+     - testbench run ``resets``: a write and a read in the first cycle after
+       ``hresetn`` rises
+   * - C3
+     - A slot reassigned to a new satellite 100 tics ago adds 156 epochs of the
+       old satellite, or of undefined memory, to every score.
+     - serious
+     - Each slot keeps a count of epochs written since its start, saturating at
+       256; lanes add zero for rows outside that window.
+     - testbench run ``scorer``: partly valid history; model case ``history``
+   * - C4
+     - The asynchronously asserted core-reset flag steers ``hclk`` registers
+       inside their setup window, giving a false OKAY or a hang.
+     - serious
+     - The flag passes through a ``sync_2ff`` on ``hclk`` before any logic uses
+       it; the transfer waits meanwhile. The core's read-data and response
+       registers have no reset.
+     - testbench run ``resets``; crossing check of the sign-off command
+   * - C5
+     - A late reader gets five scores of one candidate and seven of the next.
+     - serious
+     - When a candidate ends with the previous scores unread, its scores stay in
+       the lanes and the next candidate waits until ``SCORE[11]`` is read.
+     - testbench run ``scorer``: late reader
+   * - C6
+     - A tic during a stalled record either mixes two epochs in one record or
+       drops an epoch without notice.
+     - serious
+     - The snapshot is kept until its record has been sent; a tic that comes
+       earlier gets no record, counts in ``MEAS_SKIPPED`` and sets
+       ``MEAS_OVERRUN``; every header carries the tic count and history row.
+     - testbench run ``stream``

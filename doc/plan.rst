@@ -1,0 +1,374 @@
+Pordenone-BB plan
+=================
+
+Pordenone-BB is the four-antenna coherent attitude baseband of a
+single-frequency GPS L1 heading receiver. Ten tracking channels share one code
+and carrier replica per satellite across four antennas, three of which carry a
+phase offset against the reference antenna. A loop engine closes the code,
+carrier and differential loops at every code epoch. At each epoch strobe
+(``tic``) the block stores three single-difference phases per satellite in a
+256-epoch history and sends a measurement record. A candidate scorer sums the
+cosine of the residuals between the history and the phases that software
+predicts for an attitude candidate, at one candidate per 768 cycles, and
+software picks the integer ambiguities from the scores.
+
+The block is one flat level, ``pordenone_bb``, in IHP SG13G2, with ten SRAM
+macros. The ports, registers, arithmetic and outcomes are given in the
+interface document, and the cycle rules between units in the unit interface
+document. This plan holds the structure, budgets, floorplan and clocking.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``sample_intake``
+     - capture register at the pins, one copy register per channel
+     - intake gate (any channel enabled)
+   * - ``channel`` (x N)
+     - code NCO, C/A generator, carrier NCO with three antenna offsets, mixers,
+       four prompt and two early/late complex accumulators, dump registers
+     - one gate per channel (its enable)
+   * - ``dump_gather``
+     - two-level pipelined mux of all dump registers, one pair per cycle
+     - loop gate
+   * - ``loop_engine``
+     - normalization, discriminators, loop filters, write-back, filter-state
+       SRAM
+     - loop gate (a dump pending or in progress)
+   * - ``phase_history``
+     - nine history SRAMs, read-data registers, arbiter, row pointer and
+       valid-epoch counts
+     - history gate
+   * - ``scorer``
+     - shadow and active predicted phases, 12 lanes, score registers
+     - scorer gate
+   * - ``meas_stream``
+     - tic snapshot, record framing, output skid register
+     - stream gate
+   * - ``core_regs``
+     - register file, bridge core side, tic register, interrupt, gate enables
+     - ``clk_core``
+   * - ``ahb_slave``
+     - AHB-Lite slave, bridge hclk side, core-reset view
+     - ``hclk``
+
+The sample path is four cycles on every antenna of every channel: pin
+capture, channel copy, mixer register and accumulator. The NCO outputs used by
+the mixers are registered and aligned to the same sample, and the NCO phase
+and accumulator updates are one-cycle loops.
+
+The loop engine retires a dump in at most 64 cycles. Dumps of one channel are
+at least 2,046 cycles apart (two sample sets per chip at least), so ten
+channels need at most 640 of every 2,046 cycles and the engine is idle most of
+the time.
+
+The scorer reads address ``t/3`` of the three memories of baseline ``t mod 3``
+in cycle ``t``. Each memory is therefore read in one cycle of three, and tic
+writes and AHB reads use the other two, so a candidate is never stalled and
+takes exactly 768 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Uncertainty (hold, setup)
+   * - ``clk_core``
+     - 7.5 ns (133 MHz)
+     - 40 ns
+     - 0.05, 0.2 ns
+   * - ``hclk``
+     - 15.15 ns (66 MHz), asynchronous to ``clk_core``
+     - 40 ns
+     - 0.05, 0.45 ns
+
+The timing modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1), both timed at
+``slow_1p08V_125C`` and ``fast_1p32V_m40C`` with 5% OCV. Power is taken at
+``typ_1p20V_25C``.
+
+``rst_core_n`` is asserted asynchronously and released through a two-stage
+``reset_sync`` on ``clk_core``. ``hresetn`` is released synchronously to
+``hclk``, as the AHB protocol requires of the system, and resets the slave
+directly, so that the address phase in the first cycle after its release is
+taken. It is timed as an ``hclk`` input (recovery and removal). In
+``test_mode`` the core synchronizer is bypassed so that the tester controls
+both resets.
+
+A reset of one domain alone:
+
+``rst_core_n``
+   Every core register and gate returns to its reset value, channels stop, and
+   pending dumps, candidates and records are dropped. The memories keep their
+   contents, but the state-valid flags and valid-epoch counts are cleared, so
+   no old content is used. The slave on ``hclk`` learns of the reset through a
+   ``reset_sync`` on ``hclk`` (asserted by the ``rst_core_n`` pin) followed by
+   a ``sync_2ff``. It ends a transfer in flight with ERROR, gives ERROR to every
+   new transfer except reads of ``BLOCK_STATUS``, and drops its request. A
+   transfer in the first cycle after ``rst_core_n`` rises gets ERROR, because
+   the ``hclk`` view clears only three to five ``hclk`` cycles later; by then
+   the core (released after two ``clk_core`` cycles) has left reset.
+
+``hresetn``
+   The slave returns to idle with ``hreadyout`` high. The core keeps tracking
+   and streaming; a write that the core had already taken completes there.
+   The slave's acknowledge synchronizer resets to busy, and it raises no
+   request until the synchronized acknowledge reads low, so a stale
+   acknowledge never completes a new transfer. A transfer in the first cycle
+   after ``hresetn`` rises is taken, waits at most three ``hclk`` cycles for
+   the acknowledge to read low, and completes normally.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``hclk``
+     - ``clk_core``
+     - bridge request
+     - ``sync_2ff``
+   * - ``hclk``
+     - ``clk_core``
+     - address, write data, direction
+     - held while the request is high (qualified by the synchronized request)
+   * - ``clk_core``
+     - ``hclk``
+     - bridge acknowledge
+     - ``sync_2ff``, reset to 1
+   * - ``clk_core``
+     - ``hclk``
+     - read data, error
+     - held while the acknowledge is high (qualified)
+   * - ``rst_core_n`` pin
+     - ``clk_core``, ``hclk``
+     - core reset
+     - ``reset_sync`` in each domain
+
+Every crossing path is bounded in the constraints by ``set_max_delay
+-ignore_clock_latency`` of one ``clk_core`` period (7.5 ns) with its hold
+check removed, so that data settles before the synchronized request or
+acknowledge can be seen (two destination cycles at least).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Base
+     - ECO
+   * - ``sample_data``, ``sample_valid`` in
+     - ``clk_core``
+     - 3.0 ns
+     - 3.9 ns
+   * - ``meas_data``, ``meas_valid``, ``meas_last`` out
+     - ``clk_core``
+     - 3.4 ns
+     - 4.0 ns
+   * - ``meas_ready``, ``tic`` in; ``irq`` out
+     - ``clk_core``
+     - 3.0 ns
+     - 3.0 ns
+   * - AHB inputs and outputs
+     - ``hclk``
+     - 6.75 ns
+     - 6.75 ns
+
+Budgets count from the mean clock arrival at the registers. Every functional
+output comes straight from a register and every input goes into a register at
+the pin, except ``meas_ready``, which selects between the output and skid
+registers of the stream. At the slow corner a register's clock-to-output is
+about 0.45 ns, so the stream outputs have 7.5 - 4.0 - 0.2 (uncertainty)
+- 0.45 = 2.85 ns for wire and buffers in the ECO revision. The sample inputs
+have 7.5 - 3.9 - 0.2 = 3.4 ns to reach the capture registers, which allows
+about 600 um of buffered wire from the middle of the south edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_history.h[b][s]``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um)
+     - 9
+     - phase history
+   * - ``u_loop.filter_state``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um)
+     - 1
+     - loop filter state
+
+The macros' read data leaves 5.04 to 5.46 ns after the clock at the slow
+corner (Liberty table over input slew and load). With 5% OCV, 0.2 ns of
+uncertainty and a 0.1 ns setup, 5.46 x 1.05 + 0.3 = 6.03 ns, which leaves
+1.47 ns for the wire to a register at the pins. Read data therefore goes
+straight into a register placed in the channel in front of the pins, and the
+scorer's second read-data stage in the corridor takes it from there. BIST
+inputs are tied inactive and ``A_DLY`` is tied to 1. The signal pins are all
+on the south edge in R0.
+
+Clock gating, idle power and scan
+---------------------------------
+
+Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit in the first levels of
+the tree, one per channel and one each for the intake, loop engine, scorer,
+history and stream. ``core_regs`` alone runs on the free clock and computes
+the enables from flops; every gate also opens for each register write into
+its unit. With every channel disabled only ``core_regs``, the AHB side and
+the gate cells toggle, which is what the 15% idle target rests on. The gates
+and their enables are frozen for the ECO.
+
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Flops are
+replaced by their scan twins after the floorplan and stitched by location
+after the first global placement, balanced in length. A chain that changes
+clock domain does so through a lockup latch, and no chain ends on a
+synchronizer's first stage. The gates pass the clock while ``scan_en`` or
+``test_mode`` is high.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with 52% starting utilization, counted as
+standard cells after scan replacement plus macros over the core area:
+
+   core area = (cell area + 0.889 mm2) / 0.52
+
+where 0.889 mm2 is nine 256x64 macros (0.0932 mm2 each) and one 64x64 macro
+(0.0505 mm2). The script computes it from the synthesized netlist.
+
+The SRAMs block Metal1 to Metal4 and Metal5 east to west, so a channel between
+two facing SRAMs can be left only at its ends. The history block therefore
+has two columns that open onto one central corridor of 170 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - North-east, top 780 um
+     - two columns of 784 um either side of the corridor, the east one flush
+       with the core's east edge. Each column holds two facing pairs of
+       history SRAMs (R0 above MX) across 80 um channels that contain their
+       read-data registers and input drivers. Under the west column the
+       filter-state SRAM faces south onto the loop engine, under the east
+       column the ninth history SRAM faces south onto the scorer
+   * - Corridor and south of it
+     - scorer lanes, candidate registers, second read-data stage, shared write
+       buses of both columns
+   * - West strip and south-west
+     - channels in two columns of tiles, the sample spine between them
+   * - South-west, near (550, 150) um
+     - sample capture registers, about 600 um from the west pins and from the
+       middle of the south edge
+   * - South centre
+     - dump gather and loop engine
+   * - East edge, south of the memories
+     - AHB slave and bridge, stream output registers, ``tic`` and ``irq``
+       registers
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``sample_data``, ``sample_valid``
+     - west, southern third, in bit order (ECO revision: middle of the south
+       edge, same order)
+   * - ``clk_core``, ``rst_core_n``
+     - south, 100 um west of the middle
+   * - AHB, ``hclk``, ``hresetn``, ``meas_*``, ``tic``, ``irq``
+     - east, south of the memories
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north, west of the history block
+
+The middle 200 um of the south edge stays free in the base revision for the
+ECO revision's sample pins.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5 and
+TopMetal1 straps, Metal5 straps across every SRAM's Metal4 supply pins, and
+block supply pins on TopMetal1. TopMetal2 is left to the top. Static IR drop
+must be at most 3% per rail, fed at the TopMetal1 pins.
+
+ECO provisions
+--------------
+
+The ECO revision moves the sample pins to the middle of the south edge in the
+same bit order, and tightens the sample input budget to 3.9 ns and the stream
+outputs to 4.0 ns. The base layout already meets 4.0 ns on the stream outputs,
+and keeps the capture registers and free space on the route from the middle of
+the south edge, so the ECO needs only buffers and resizing on the 17 sample
+nets, well under the 400 cells allowed. The clock tree, its gates and every
+other pin are frozen.
+
+Verification
+------------
+
+The self-checking testbench runs on the RTL in Verilator, as the sign-off
+command runs it, and on the netlists. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - all channels tracking, candidates back to back, stream active;
+       throughput figures and the activity for power
+   * - ``idle``
+     - all channels disabled with clocks running; the idle power activity
+   * - ``case_track``, ``case_history``
+     - correlation, loop arithmetic, history and scores against the reference
+       model's cases
+   * - ``resets``
+     - each reset alone in mid-traffic, an access in the first cycle after
+       each reset ends
+   * - ``errors``
+     - every ERROR outcome
+   * - ``stream``
+     - backpressure, a tic during a stalled record
+   * - ``scorer``
+     - first candidate after reset and after idle, back to back, late reader,
+       partly valid history
+   * - ``history``
+     - tics at random phases against dumps, every row compared
+   * - ``channels``
+     - enable, disable with a dump pending or in the engine, re-enable on
+       another PRN
+   * - ``registers``
+     - reset values, access types, filter-state reads against the engine
+
+The reference model (Python) is bit-true for the channel, loop engine,
+history and scorer arithmetic and writes the directed cases.
+
+Sign-off
+--------
+
+The installed sign-off command checks the block (configuration in
+``signoff/``). Short project scripts cover what it does not measure: a scan
+shift simulation through every chain, a short four-state simulation in which
+no control output is unknown after reset, insertion delay and skew over every
+``clk_core`` sink including the SRAM clock pins (at most 3.0 ns and 0.6 ns at
+every corner), idle against full-load standard-cell power from the routed
+netlist (at most 15%), utilization, and the floorplan and scan targets. The
+block is one flat level, so there is no flat-timing script across a
+hierarchy.
