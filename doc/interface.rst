@@ -246,12 +246,12 @@ Tic write
    agree on one value.
 
 Candidate
-   Software writes 36 predicted phases ``PREDICTED[b][s]`` (same format as the
-   history) and writes ``SCORER_CONTROL.START``. The candidate loads the
+   Software writes 36 predicted phases, two to a word, into ``PREDICTED``
+   (same format as the history) and writes ``SCORER_CONTROL.START``. The candidate loads the
    predicted phases, the history row pointer and the valid-epoch counts when it
    begins. In its cycle ``t`` (0 to 767) it reads row ``t/3`` of the three
    memories of baseline ``t mod 3``. For slot ``s``, with the 8-bit residual
-   ``r = (field - PREDICTED[b][s])[7:0]``, the term is ``cos(r)`` when row
+   ``r = (field - predicted phase of (b, s))[7:0]``, the term is ``cos(r)`` when row
    ``a`` lies among the slot's valid epochs, that is ``(HISTORY_ROW - 1 - a)
    mod 256 < count``, and 0 otherwise. ``SCORE[s]`` is the 20-bit sum of the 768
    terms, sign-extended to 32 bits.
@@ -344,9 +344,13 @@ AHB-Lite slave
 Only 32-bit transfers (``hsize`` = 2) are accepted. Every transfer to the core
 has wait states: the slave holds one transfer, passes it to ``clk_core`` by a
 four-phase request and acknowledge, and completes it when the acknowledge
-returns. An access takes at most 10 ``hclk`` cycles from its address phase to
-its last data cycle, plus the wait for a free memory port on history and
-filter-state reads. An ERROR response is two cycles, the first with
+returns. A single access takes at most 10 ``hclk`` cycles from its address
+phase to its last data cycle, plus the wait for a free memory port on history
+and filter-state reads. A transfer that follows another at once waits until
+the previous acknowledge has fallen, and takes at most 13 ``hclk`` cycles. A
+write to a channel register or to ``CHANNEL_ENABLE`` can wait four more
+``clk_core`` cycles while a tic is being written. Unaligned addresses get
+ERROR. An ERROR response is two cycles, the first with
 ``hreadyout`` low. IDLE and BUSY transfers get a zero-wait OKAY. The outcomes
 are:
 
@@ -486,11 +490,12 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - RO
      - 0
      - [0] READY (seek done), [1] dump pending
-   * - 0x0800 + 4(12b + s)
-     - PREDICTED[b][s]
+   * - 0x0800 + 4(6b + p)
+     - PREDICTED[b][p]
      - RW
      - 0
-     - [15:0] predicted single difference, b < 3, s < 12
+     - [15:0] predicted single difference of slot ``2p``, [31:16] of slot
+       ``2p+1``, for baseline ``b < 3`` and ``p < 6``
    * - 0x0900 + 4s
      - SCORE[s]
      - RO
@@ -557,5 +562,8 @@ Resets
    is completed in the core. Since ``hresetn`` is released synchronously, the
    slave samples the address phase at the first ``hclk`` edge after the
    release. That transfer is held in wait states until the acknowledge from any
-   earlier request reads low (at most three ``hclk`` cycles) and then completes
-   normally.
+   earlier request reads low (at most three ``hclk`` cycles, or up to 64
+   ``clk_core`` cycles when the reset came during a filter-state read) and
+   then completes normally. ``BLOCK_STATUS`` reads 1 for the first two
+   ``hclk`` cycles after the release, until the core's state has passed the
+   synchronizer.

@@ -225,9 +225,13 @@ def history_case():
     case.comment("candidate")
     latest = (block.history_row - 1) % model.HISTORY_ROWS
     for b in range(model.NUM_BASELINES):
+        phases = []
         for slot in range(model.NUM_SLOTS):
             recent = block.history[b][slot][latest] or 0
-            case.write(model.predicted_address(b, slot), (recent + 37 * slot + 11 * b) & 0xFFFF)
+            phases.append((recent + 37 * slot + 11 * b) & 0xFFFF)
+        for pair in range(model.NUM_SLOTS // 2):
+            word = model.predicted_word(phases[2 * pair], phases[2 * pair + 1])
+            case.write(model.predicted_address(b, pair), word)
     case.write(model.ADDR_SCORER_CONTROL, 1)
     case.poll(model.ADDR_SCORER_STATUS, 0x4)
     for slot in range(model.NUM_SLOTS):

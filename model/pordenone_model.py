@@ -76,8 +76,12 @@ def channel_address(channel, index):
     return BASE_CHANNEL + 0x20 * channel + 4 * index
 
 
-def predicted_address(baseline, slot):
-    return BASE_PREDICTED + 4 * (12 * baseline + slot)
+def predicted_address(baseline, pair):
+    return BASE_PREDICTED + 4 * (6 * baseline + pair)
+
+
+def predicted_word(low, high):
+    return (high & MASK16) << 16 | (low & MASK16)
 
 
 def score_address(slot):
@@ -628,8 +632,10 @@ class Block:
                 channel.carrier_rate = data
             else:
                 channel.offsets[index - CH_OFFSET1] = data & MASK24
-        elif BASE_PREDICTED <= address < BASE_PREDICTED + 4 * 36 and address % 4 == 0:
-            self.predicted[(address - BASE_PREDICTED) // 4] = data & MASK16
+        elif BASE_PREDICTED <= address < BASE_PREDICTED + 4 * 18 and address % 4 == 0:
+            word = (address - BASE_PREDICTED) // 4
+            self.predicted[2 * word] = data & MASK16
+            self.predicted[2 * word + 1] = data >> 16 & MASK16
         elif self.is_mapped(address):
             raise AccessError(f"write to read-only {address:#06x}")
         else:
@@ -652,7 +658,7 @@ class Block:
             return False
         return (address <= ADDR_MEAS_SKIPPED
                 or BASE_CHANNEL <= address < BASE_CHANNEL + 0x20 * n
-                or BASE_PREDICTED <= address < BASE_PREDICTED + 4 * 36
+                or BASE_PREDICTED <= address < BASE_PREDICTED + 4 * 18
                 or BASE_SCORE <= address < BASE_SCORE + 4 * NUM_SLOTS
                 or BASE_FILTER_STATE <= address < BASE_FILTER_STATE + 8 * 64
                 or BASE_HISTORY <= address < BASE_HISTORY + 2048 * 9)
@@ -694,7 +700,8 @@ class Block:
                 return int(values[index])
             return signed(channel.offsets[index - CH_OFFSET1], 24) & MASK32
         if address < BASE_SCORE:
-            return self.predicted[(address - BASE_PREDICTED) // 4]
+            word = (address - BASE_PREDICTED) // 4
+            return self.predicted[2 * word + 1] << 16 | self.predicted[2 * word]
         if address < BASE_FILTER_STATE:
             slot = (address - BASE_SCORE) // 4
             value = signed(self.scores[slot], 20) & MASK32

@@ -410,10 +410,14 @@ def test_scorer_window_and_cosine():
     for _ in range(4):
         block.tic()
     for b in range(3):
+        phases = []
         for slot in range(model.NUM_SLOTS):
             latest = block.history[b][slot][13] or 0
             shift = 128 if slot == 4 else 0
-            block.write(model.predicted_address(b, slot), latest + shift)
+            phases.append(latest + shift)
+        for pair in range(model.NUM_SLOTS // 2):
+            word = model.predicted_word(phases[2 * pair], phases[2 * pair + 1])
+            block.write(model.predicted_address(b, pair), word)
     block.write(model.ADDR_SCORER_CONTROL, 1)
     assert block.read(model.ADDR_SCORER_STATUS) == 0x0104
     scores = [block.read(model.score_address(slot)) for slot in range(model.NUM_SLOTS)]
@@ -429,7 +433,7 @@ def test_scorer_holds_second_candidate_until_read():
     block.tic()
     block.write(model.ADDR_SCORER_CONTROL, 1)
     first = list(block.scores)
-    block.write(model.predicted_address(0, 0), 64)
+    block.write(model.predicted_address(0, 0), model.predicted_word(64, 0))
     block.write(model.ADDR_SCORER_CONTROL, 1)
     assert block.read(model.ADDR_SCORER_STATUS) == 0x0106
     assert block.scores == first

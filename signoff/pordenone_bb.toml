@@ -1,0 +1,67 @@
+include = "signoff/pordenone_bb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pordenone_bb/synth.v"
+def = "build/pordenone_bb/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pordenone_bb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pordenone_bb.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to hclk"
+
+# budgets that the SDC also gives outside the modes of the specification's entries
+[[timing.port]]
+name = ["sample_data*", "sample_valid", "meas_ready", "tic"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["meas_data*", "meas_valid", "meas_last"]
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
