@@ -1,0 +1,26 @@
+set build $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# scan flops come in after the floorplan, lockup latches with the chains
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# every register of the text keeps a cell so that signoff's rtl check can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(TOP) -include rtl {*}$::env(RTL_FILES)
+link_design $::env(TOP)
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $build/stages
+report_results
+report_design_area
+report_cell_usage -flat
+write_netlist $build/synth.v

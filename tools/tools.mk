@@ -1,0 +1,11 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+RUN_LAYOUT = $(LAYPNR) -exit
+PROVE_EQUAL = tools/eqcheck.sh
+
+# logic cells of the synthesis report, without buffers and ties
+COUNT_CELLS = awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ { cells += $$1 } \
+    $$3 ~ /^sg13g2_/ { cell_area += $$2 } /Chip area for module/ { area = $$NF } \
+    END { printf "logic cells %d, cell area %.0f um2, area with macros %.0f um2\n", cells, cell_area, area }'
