@@ -1,0 +1,168 @@
+source flow/settings.tcl
+source flow/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# core size from the netlist
+set twin_of [dict create {*}$scan_twins]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        continue
+    }
+    if {[dict exists $twin_of [$master getName]]} {
+        set master [$db findMaster [dict get $twin_of [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $track_pitch_x) * $track_pitch_x}]
+set core_height [expr {round($core_width / $aspect_ratio / 3.78) * 3.78}]
+puts [format "floorplan: cells %.0f um2 (after scan), macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# memories by query
+set history_rams {}
+set filter_ram ""
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] \
+        $history_macro {
+            if {![string match u_history.h* $name]} { error "history memory $name is outside u_history.h*" }
+            lappend history_rams $inst
+        } \
+        $filter_macro {
+            if {![string match u_loop.filter_state* $name]} { error "filter-state memory $name is outside u_loop.filter_state" }
+            set filter_ram $inst
+        }
+}
+if {[llength $history_rams] != 9 || $filter_ram eq ""} {
+    error "expected nine history memories and one filter-state memory, found [llength $history_rams]"
+}
+
+# memory block in the north-east
+set ram_width [expr {double([[[lindex $history_rams 0] getMaster] getWidth]) / $dbu}]
+set ram_height [expr {double([[[lindex $history_rams 0] getMaster] getHeight]) / $dbu}]
+set filter_height [expr {double([[$filter_ram getMaster] getHeight]) / $dbu}]
+set east_x [expr {$core_x1 - $ram_width}]
+set west_x [expr {$east_x - $corridor_width - $ram_width}]
+set block_bottom [expr {$core_y1 - $memory_block_height}]
+set pair_height [expr {2 * $ram_height + $pair_channel}]
+set back_gap [expr {($memory_block_height - 2 * $pair_height - $ram_height) / 2}]
+
+proc snap {value} {
+    expr {round($value / 0.005) * 0.005}
+}
+
+# each column holds two facing pairs, R0 above MX, pins meeting in the channel
+set rows {}
+for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_top [expr {$core_y1 - $pair * ($pair_height + $back_gap)}]
+    lappend rows [list [expr {$pair_top - $ram_height}] R0]
+    lappend rows [list [expr {$pair_top - $pair_height}] MX]
+}
+set index 0
+foreach column_x [list $west_x $east_x] {
+    foreach row $rows {
+        lassign $row y orientation
+        place_macro -macro_name [[lindex $history_rams $index] getName] \
+            -location [list [snap $column_x] [snap $y]] -orientation $orientation -exact
+        incr index
+    }
+}
+
+# under the columns, facing south
+set last_top [expr {$block_bottom + $ram_height}]
+place_macro -macro_name [[lindex $history_rams 8] getName] \
+    -location [list [snap $east_x] [snap $block_bottom]] -orientation R0 -exact
+place_macro -macro_name [$filter_ram getName] \
+    -location [list [snap $west_x] [snap [expr {$last_top - $filter_height}]]] -orientation R0 -exact
+foreach inst [concat $history_rams [list $filter_ram]] {
+    $inst setPlacementStatus FIRM
+}
+
+# halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+proc add_blockage {block dbu x0 y0 x1 y1 {max_density 0}} {
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    if {$max_density > 0} {
+        $blockage setMaxDensity $max_density
+    }
+}
+
+# the gaps between the backs of two memories have no pins to serve and can only be left through
+# Metal5, so they are closed to cells.
+foreach column_x [list $west_x $east_x] {
+    set gap_top [expr {$core_y1 - $pair_height}]
+    add_blockage $block $dbu $column_x [expr {$gap_top - $back_gap}] [expr {$column_x + $ram_width}] $gap_top
+    set gap_top [expr {$core_y1 - 2 * $pair_height - $back_gap}]
+    add_blockage $block $dbu $column_x [expr {$last_top}] [expr {$column_x + $ram_width}] $gap_top
+}
+
+# the channels between facing memories hold only their read registers and drivers; a partial blockage
+# keeps the placer from filling them, because their wires can leave only at the corridor end.
+for {set pair 0} {$pair < 2} {incr pair} {
+    set channel_top [expr {$core_y1 - $pair * ($pair_height + $back_gap) - $ram_height}]
+    foreach column_x [list $west_x $east_x] {
+        add_blockage $block $dbu $column_x [expr {$channel_top - $pair_channel}] \
+            [expr {$column_x + $ram_width}] $channel_top $channel_max_density
+    }
+}
+
+# pins
+set core_middle [expr {($core_x0 + $core_x1) / 2}]
+# the clock pin stands two tracks clear of the free middle, which snapping to a track could enter
+set clock_pin_x [expr {$core_middle - $clock_pin_offset - 2 * $track_pitch_x}]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical \
+    -location [list [expr {$clock_pin_x - $pin_spacing}] 0] -force_to_die_boundary
+
+set sample_pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend sample_pins "sample_data\[$bit\]"
+}
+lappend sample_pins sample_valid
+set_io_pin_constraint -pin_names $sample_pins -region left:$core_y0-[expr {$core_y0 + $core_height / 3}]
+set_io_pin_constraint -group -order -pin_names $sample_pins
+
+set east_pins [get_ports {meas_* tic irq hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]
+set_io_pin_constraint -pin_names $east_pins -region right:$core_y0-[expr {$block_bottom - $macro_halo}]
+
+set test_pins [get_ports {test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $test_pins -region top:$core_x0-[expr {$west_x - $macro_halo}]
+
+# the middle of the south edge stays free for the sample pins of the next revision
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing \
+    -exclude bottom:[expr {$core_middle - $south_free_width / 2}]-[expr {$core_middle + $south_free_width / 2}]
+
+source flow/scan_swap.tcl
+source flow/pdn.tcl
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

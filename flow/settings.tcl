@@ -1,0 +1,66 @@
+# design
+set top pordenone_bb
+set build_dir $::env(BUILD_DIR)
+set sdc_file constraints/pordenone_bb.sdc
+set threads 8
+
+# kit
+# the layout reads the LEF views of the flow platform, which sign-off reads too: the kit's own
+# technology LEF has a via rule that the platform's lacks, and a DEF made with it fails to load there.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $lef_dir/sg13g2_tech.lef
+set cell_lef $lef_dir/sg13g2_stdcell.lef
+set history_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set filter_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs [list $lef_dir/$history_macro.lef $lef_dir/$filter_macro.lef]
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${history_macro}_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${filter_macro}_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# floorplan
+set site CoreSite
+set target_utilization 0.52
+set aspect_ratio 1.5
+set core_margin 20.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set memory_block_height 780.0
+set corridor_width 170.0
+set pair_channel 80.0
+set macro_halo 4.0
+set channel_max_density 40
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set south_free_width 200.0
+set clock_pin_offset 100.0
+set pin_spacing 4.0
+
+# routing
+set signal_layer_min Metal1
+set signal_layer_max Metal5
+
+# power grid
+set rail_width 0.44
+set top_strap_width 6.0
+set top_strap_pitch 60.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# scan
+set scan_chains 8
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
+# placement
+set place_density 0.60
