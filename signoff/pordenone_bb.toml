@@ -1,5 +1,6 @@
 include = "signoff/pordenone_bb.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/pordenone_bb/synth.v"
@@ -65,3 +66,6 @@ input_ns = [0.0, 3.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.0]
+
+[power]
+workload = "test=workload"
