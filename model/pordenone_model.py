@@ -1,12 +1,22 @@
 """Bit-true, sample-accurate reference model of the Pordenone-BB baseband."""
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
 from tables import arctangent_a0, cosine_k0, reciprocal_c0
 
-NUM_CHANNELS = 10
+
+
+def package_channels():
+    package = Path(__file__).resolve().parent.parent / "rtl" / "pordenone_pkg.sv"
+    match = re.search(r"localparam int NUM_CHANNELS = (\d+);", package.read_text())
+    return int(match.group(1))
+
+
+NUM_CHANNELS = package_channels()
 NUM_ANTENNAS = 4
 NUM_BASELINES = 3
 NUM_SLOTS = 12
