@@ -240,8 +240,9 @@ Tic write
    ``HISTORY_ROW`` of all nine memories with the fields of the enabled channels
    (the other fields keep their contents), then advances ``HISTORY_ROW`` modulo
    256. The nine writes are issued within three cycles of the tic. Every enabled
-   channel's valid-epoch count rises by one, up to 256. A start clears the
-   channel's count. Loop write-backs and AHB writes of channel registers wait
+   channel's valid-epoch count rises by one, up to 256, and every disabled
+   channel's count is cleared, since the row that it skipped breaks its
+   window. A start clears the channel's count too. Loop write-backs and AHB writes of channel registers wait
    while a tic is being written, so the history, the record and the registers
    agree on one value.
 
@@ -447,7 +448,11 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - CANDIDATE_CYCLES
      - RO
      - 0
-     - [15:0] cycles between the last two candidate completions
+     - [15:0] cycles of the scorer's clock between the last two candidate
+       completions, saturating at 65535 (768 for back-to-back candidates).
+       That clock runs while a candidate is active or pending, and for one
+       cycle after each completion, PREDICTED write, START and read of
+       ``SCORE[11]``
    * - 0x0034
      - DUMP_CYCLES
      - RO

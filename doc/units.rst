@@ -135,11 +135,19 @@ Phase history
    the rising edge is registered. ``tic_count`` already counts this tic in that
    cycle, and ``write_row`` is the row that this tic writes.
 
+Memory pins
+   Every memory input (enable, write, address, data and mask) comes from a
+   register placed at the macro, loaded by the arbitration in the cycle before
+   the access. ``busy`` stays high while one of these registers holds an
+   access, so the memory always gets the edge that performs it.
+
 Tic write
    At edge ``E`` of ``tic_event`` the history latches its write request unless
-   ``hold`` is 1. It writes the six memories that the scorer does not read in
-   the next cycle and the other three in the cycle after (all nine at once when
-   the scorer is idle), then advances ``write_row`` and the valid-epoch counts.
+   ``hold`` is 1. It arbitrates the six memories that the scorer does not read
+   in the next cycle and the other three in the cycle after (all nine at once
+   when the scorer is idle), then advances ``write_row`` and the valid-epoch
+   counts. A write reaches the memory pins one cycle after its arbitration, so
+   the last one is at the pins in the third cycle after ``tic_event``.
 
 ``wb_inhibit``
    ``tic_event | tic_write_pending``. While it is high no channel register may
@@ -148,17 +156,23 @@ Tic write
 
 Scorer reads
    ``history_read``, ``history_baseline`` and ``history_row`` are registered
-   outputs of the scorer in cycle ``t``. The history drives the three memories
-   ``k = 3b + s`` (``s`` = 0 to 2) with them in cycle ``t``, and loads each one's
-   data into ``dout[k]`` at edge ``t+2`` (the read-data register at the memory
-   pins). The scorer's second read-data stage loads from ``dout`` at edge
-   ``t+3``.
+   outputs of the scorer in cycle ``t``. The history arbitrates with them in
+   cycle ``t``, drives the three memories ``k = 3b + s`` (``s`` = 0 to 2) in
+   cycle ``t+1``, and loads each one's data into ``dout[k]`` at edge ``t+3``.
+   The scorer's second read-data stage loads from ``dout`` at edge ``t+4``.
+
+``dout``
+   The read-data register at the memory pins, fed straight from the macro
+   output. It has no reset and loads at every edge. The macro holds the data
+   of its last read, so ``dout[k]`` keeps that data until the next read of
+   memory ``k``.
 
 ``host_read_req``
-   Level from ``core_regs`` with ``host_read_addr = {k[3:0], row[7:0], half}``;
-   the history reads memory ``k`` in a cycle that the scorer leaves free and
-   returns the 32-bit half with a ``host_read_done`` pulse; ``core_regs`` drops
-   the request in the cycle after. ``dout[k]`` is loaded by host reads too.
+   Level from ``core_regs`` with ``host_read_addr = {k[3:0], row[7:0], half}``.
+   The history arbitrates memory ``k`` in a cycle that the scorer leaves free
+   (cycle ``a``) and pulses ``host_read_done`` in cycle ``a+3``, with the 32-bit
+   half on ``host_read_data``. ``core_regs`` drops the request in the cycle
+   after. ``dout[k]`` is loaded by host reads too.
 
 ``valid_epochs[s]``
    Nine-bit counts, cleared by ``chan_start[s]``, raised at each tic write for
@@ -168,8 +182,15 @@ Scorer
 ------
 
 ``pred_write``
-   Pulse with ``pred_index = 12b + s`` and ``pred_wdata``. ``pred_rdata`` is the
-   shadow register at ``pred_index``, combinational.
+   Pulse with ``pred_index = 6b + p`` and ``pred_wdata``, which holds slot
+   ``2p`` of baseline ``b`` in bits 15:0 and slot ``2p+1`` in bits 31:16.
+   ``pred_rdata`` is the shadow word at ``pred_index``, both halves,
+   combinational. Pulses are at least four cycles apart.
+
+Candidate start
+   A candidate begins in the cycle before its first read. It takes
+   ``write_row`` and ``valid_epochs`` as they are in that cycle, and the
+   shadow words as written by the pulses before that cycle.
 
 ``start``, ``score_read_last``
    Pulses. ``score_rdata`` is ``SCORE[score_index]`` sign-extended,
@@ -179,7 +200,8 @@ Scorer
 ``done``
    Pulse when a candidate's scores enter the score registers. ``unread`` is set
    by it and cleared by ``score_read_last``. ``candidate_count`` counts ``done``
-   pulses; ``candidate_cycles`` is the number of cycles between the last two.
+   pulses; ``candidate_cycles`` is the number of scorer clock cycles between
+   the last two.
 
 ``busy``
    A candidate active or pending.

@@ -545,6 +545,7 @@ class Block:
         row = self.history_row
         for channel in self.channels:
             if not channel.enabled:
+                self.valid_epochs[channel.number] = 0
                 continue
             for b in range(NUM_BASELINES):
                 self.history[b][channel.number][row] = (channel.offsets[b] >> 8) & MASK16

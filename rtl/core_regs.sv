@@ -57,9 +57,9 @@ module core_regs
 
   // scorer
   output logic                         pred_write,
-  output logic [5:0]                   pred_index,
-  output logic [15:0]                  pred_wdata,
-  input  logic [15:0]                  pred_rdata,
+  output logic [4:0]                   pred_index,
+  output logic [31:0]                  pred_wdata,
+  input  logic [31:0]                  pred_rdata,
   output logic                         scorer_start,
   output logic [3:0]                   score_index,
   input  logic [31:0]                  score_rdata,
@@ -91,7 +91,7 @@ module core_regs
   localparam logic [4:0] HISTORY_FIRST = BASE_HISTORY[15:11];
   localparam logic [4:0] HISTORY_LAST =
     5'(int'(BASE_HISTORY[15:11]) + NUM_BASELINES * HISTORY_RAMS_PER_BASELINE - 1);
-  localparam logic [5:0] PREDICTED_COUNT = 6'(NUM_BASELINES * NUM_SLOTS);
+  localparam logic [5:0] PREDICTED_COUNT = 6'(NUM_BASELINES * NUM_SLOTS / 2);
   localparam logic [5:0] SCORE_COUNT = 6'(NUM_SLOTS);
   localparam logic [3:0] SCORE_LAST = 4'(NUM_SLOTS - 1);
 
@@ -174,12 +174,12 @@ module core_regs
                     && (access_address[15:11] <= HISTORY_LAST);
 
   assign chan_cfg_index = access_address[4:2];
-  assign pred_index = access_address[7:2];
+  assign pred_index = access_address[6:2];
   assign score_index = access_address[5:2];
   assign fs_read_addr = access_address[8:3];
   assign host_read_addr = {access_address[15], access_address[13:11], access_address[10:2]};
   assign chan_cfg_wdata = write_data;
-  assign pred_wdata = write_data[15:0];
+  assign pred_wdata = write_data;
 
   // global registers
   assign irq_status = {irq_meas_overrun, irq_dump_overrun, irq_candidate_done, irq_tic};
@@ -262,7 +262,7 @@ module core_regs
       read_data = channel_rdata;
     end
     if (predicted_hit) begin
-      read_data = {16'b0, pred_rdata};
+      read_data = pred_rdata;
     end
     if (score_hit) begin
       read_data = score_rdata;

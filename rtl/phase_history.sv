@@ -28,15 +28,12 @@ module phase_history
 
   logic [NUM_INPUTS-1:0] write_enable;
   logic [NUM_INPUTS-1:0][8:0] epoch_count;
-  logic [NUM_SLOTS-1:0] slot_write;
-  logic [NUM_SLOTS-1:0][2:0][15:0] slot_field;
   logic [NUM_RAMS-1:0] write_pending;
   logic [NUM_RAMS-1:0] write_remaining;
   logic [NUM_RAMS-1:0] scorer_use;
   logic [NUM_RAMS-1:0] write_use;
   logic [NUM_RAMS-1:0] host_use;
-  logic [NUM_RAMS-1:0] read_issued;
-  logic [NUM_RAMS-1:0][63:0] ram_rdata;
+  logic [NUM_RAMS-1:0] pin_enable;
   logic tic_write;
   logic write_last;
   logic [3:0] host_ram;
@@ -45,19 +42,8 @@ module phase_history
   logic host_free;
   logic host_issue;
   logic host_served;
-  logic host_wait;
+  logic [1:0] host_stage;
   logic [63:0] host_word;
-
-  // fields padded to twelve slots
-  for (genvar c = 0; c < NUM_SLOTS; c++) begin : g_slot
-    if (c < NUM_INPUTS) begin : g_channel
-      assign slot_write[c] = write_enable[c];
-      assign slot_field[c] = single_difference[c];
-    end else begin : g_empty
-      assign slot_write[c] = 1'b0;
-      assign slot_field[c] = '0;
-    end
-  end
 
   // tic write request
   assign tic_write = tic_event & ~hold;
@@ -100,7 +86,9 @@ module phase_history
           epoch_count[c] <= '0;
         end else if (chan_start[c]) begin
           epoch_count[c] <= '0;
-        end else if (write_last && write_enable[c] && !epoch_count[c][8]) begin
+        end else if (write_last && !write_enable[c]) begin
+          epoch_count[c] <= '0;
+        end else if (write_last && !epoch_count[c][8]) begin
           epoch_count[c] <= epoch_count[c] + 9'd1;
         end
       end
@@ -126,12 +114,12 @@ module phase_history
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_served <= 1'b0;
-      host_wait <= 1'b0;
+      host_stage <= '0;
       host_read_done <= 1'b0;
     end else begin
       host_served <= host_issue | (host_served & host_read_req);
-      host_wait <= host_issue;
-      host_read_done <= host_wait;
+      host_stage <= {host_stage[0], host_issue};
+      host_read_done <= host_stage[1];
     end
   end
 
@@ -144,59 +132,83 @@ module phase_history
 
   assign host_read_data = host_read_addr[0] ? host_word[63:32] : host_word[31:0];
 
-  assign busy = (|write_pending) | host_served;
+  // the clock must run while an access waits in the pin registers
+  assign busy = (|write_pending) | (|pin_enable) | host_served;
 
   // history memories, baseline b and slots 4i to 4i+3
   for (genvar b = 0; b < NUM_BASELINES; b++) begin : h
     for (genvar i = 0; i < HISTORY_RAMS_PER_BASELINE; i++) begin : s
       localparam int K = HISTORY_RAMS_PER_BASELINE * b + i;
 
-      logic [7:0] addr;
-      logic [63:0] wdata;
-      logic [63:0] wmask;
+      logic pin_write;
+      logic [7:0] pin_addr;
+      logic [63:0] pin_wdata;
+      logic [3:0] pin_field_write;
+      logic [63:0] pin_wmask;
+      logic [63:0] ram_rdata;
 
       assign scorer_use[K] = scorer_read & (scorer_baseline == b);
       assign write_use[K] = write_pending[K] & ~scorer_use[K];
 
-      always_comb begin
-        if (scorer_use[K]) begin
-          addr = scorer_row;
-        end else if (write_use[K]) begin
-          addr = write_row;
+      // pin registers, placed at the macro
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pin_enable[K] <= 1'b0;
+          pin_write <= 1'b0;
+          pin_addr <= '0;
         end else begin
-          addr = host_row;
+          pin_enable[K] <= scorer_use[K] | write_use[K] | host_use[K];
+          pin_write <= write_use[K];
+          if (scorer_use[K]) begin
+            pin_addr <= scorer_row;
+          end else if (write_pending[K]) begin
+            pin_addr <= write_row;
+          end else begin
+            pin_addr <= host_row;
+          end
         end
       end
 
+      // fields of absent channels are tied off
       for (genvar f = 0; f < 4; f++) begin : g_field
-        assign wdata[16*f +: 16] = slot_field[4*i + f][b];
-        assign wmask[16*f +: 16] = {16{slot_write[4*i + f]}};
+        if (4 * i + f < NUM_INPUTS) begin : g_channel
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              pin_field_write[f] <= 1'b0;
+            end else begin
+              pin_field_write[f] <= write_enable[4*i + f];
+            end
+          end
+
+          // channel registers hold still while a tic write is pending
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              pin_wdata[16*f +: 16] <= '0;
+            end else if (write_pending[K]) begin
+              pin_wdata[16*f +: 16] <= single_difference[4*i + f][b];
+            end
+          end
+        end else begin : g_empty
+          assign pin_field_write[f] = 1'b0;
+          assign pin_wdata[16*f +: 16] = '0;
+        end
+
+        assign pin_wmask[16*f +: 16] = {16{pin_field_write[f]}};
       end
 
       sram_256x64 u_sram (
         .clk    (clk),
-        .enable (scorer_use[K] | write_use[K] | host_use[K]),
-        .write  (write_use[K]),
-        .addr   (addr),
-        .wdata  (wdata),
-        .wmask  (wmask),
-        .rdata  (ram_rdata[K])
+        .enable (pin_enable[K]),
+        .write  (pin_write),
+        .addr   (pin_addr),
+        .wdata  (pin_wdata),
+        .wmask  (pin_wmask),
+        .rdata  (ram_rdata)
       );
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          read_issued[K] <= 1'b0;
-        end else begin
-          read_issued[K] <= scorer_use[K] | host_use[K];
-        end
-      end
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          dout[K] <= '0;
-        end else if (read_issued[K]) begin
-          dout[K] <= ram_rdata[K];
-        end
+      // the macro holds its output between reads, so this register loads every cycle
+      always_ff @(posedge clk) begin
+        dout[K] <= ram_rdata;
       end
     end
   end

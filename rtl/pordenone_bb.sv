@@ -123,9 +123,9 @@ module pordenone_bb
 
   // scorer
   logic pred_write;
-  logic [5:0] pred_index;
-  logic [15:0] pred_wdata;
-  logic [15:0] pred_rdata;
+  logic [4:0] pred_index;
+  logic [31:0] pred_wdata;
+  logic [31:0] pred_rdata;
   logic scorer_start;
   logic [3:0] score_index;
   logic [31:0] score_rdata;

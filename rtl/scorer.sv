@@ -4,9 +4,9 @@ module scorer
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       pred_write,
-  input  logic [5:0]                 pred_index,
-  input  logic [15:0]                pred_wdata,
-  output logic [15:0]                pred_rdata,
+  input  logic [4:0]                 pred_index,
+  input  logic [31:0]                pred_wdata,
+  output logic [31:0]                pred_rdata,
   input  logic                       start,
   input  logic [3:0]                 score_index,
   output logic [31:0]                score_rdata,
@@ -26,18 +26,35 @@ module scorer
   output logic [15:0]                candidate_cycles
 );
 
-  localparam int NUM_PREDICTED = NUM_BASELINES * NUM_SLOTS;
-  localparam int NUM_RAMS = NUM_BASELINES * HISTORY_RAMS_PER_BASELINE;
-  localparam int READ_STAGES = 3;
+  localparam int WORDS_PER_BASELINE = NUM_SLOTS / 2;
+  localparam int NUM_WORDS = NUM_BASELINES * WORDS_PER_BASELINE;
+  localparam int COLUMNS = HISTORY_RAMS_PER_BASELINE;
+  localparam int READ_STAGES = 4;
 
-  logic [NUM_PREDICTED-1:0][15:0] shadow;
+  // 768 terms of at most 127 in magnitude stay within 18 bits, so the upper
+  // bits of the 20-bit score are copies of the sign
+  localparam int SUM_WIDTH = 18;
+
+  logic [NUM_WORDS-1:0][31:0] shadow;
   logic [NUM_BASELINES-1:0][NUM_SLOTS-1:0][7:0] active_phase;
   logic [7:0] window_row;
   logic [NUM_SLOTS-1:0][8:0] window_count;
-  logic [NUM_SLOTS-1:0][7:0] baseline_phase;
   logic [7:0] epoch_age;
+  logic [NUM_SLOTS-1:0] row_valid;
+  logic [NUM_SLOTS-1:0] request_valid;
+  logic [NUM_SLOTS-1:0] lane_valid;
+
+  logic shadow_write;
+  logic [4:0] shadow_index;
+  logic [31:0] shadow_data;
+  logic parked;
+  logic [4:0] parked_index;
+  logic [31:0] parked_data;
+  logic load_waiting;
+  logic load_active;
 
   logic request;
+  logic first_read;
   logic last_read;
   logic candidate_owed;
   logic begin_candidate;
@@ -48,35 +65,53 @@ module scorer
   logic [READ_STAGES-1:0] read_inflight;
   logic [READ_STAGES-1:0] read_first;
   logic [READ_STAGES-1:0] read_last;
-  logic [READ_STAGES-1:0][1:0] read_baseline;
-  logic [READ_STAGES-1:0][NUM_SLOTS-1:0][7:0] read_predicted;
-  logic [READ_STAGES-1:0][NUM_SLOTS-1:0] read_valid;
-  logic [NUM_RAMS-1:0][3:0][7:0] read_data;
-  logic residual_inflight;
-  logic residual_first;
-  logic residual_last;
-  logic term_inflight;
-  logic term_first;
-  logic term_last;
+  logic [READ_STAGES-2:0][1:0] read_baseline;
+  logic [COLUMNS-1:0][3:0][7:0] baseline_data;
+  logic [NUM_SLOTS-1:0][7:0] lane_phase;
   logic sum_last;
   logic pipeline_busy;
-  logic [NUM_SLOTS-1:0][SCORE_WIDTH-1:0] score;
+  logic [NUM_SLOTS-1:0][SUM_WIDTH-1:0] score;
 
-  // shadow predicted phases
-  for (genvar i = 0; i < NUM_PREDICTED; i++) begin : g_shadow
+  // a write that lands after a candidate begins but before its active set
+  // loads is parked until the load, so the candidate keeps the phases it began
+  // with. Bridge writes are far more than three cycles apart, so one entry is
+  // enough.
+  assign load_waiting = begin_candidate | first_read | read_first[0];
+  assign load_active = read_first[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked <= 1'b0;
+      parked_index <= '0;
+      parked_data <= '0;
+    end else if (pred_write && load_waiting) begin
+      parked <= 1'b1;
+      parked_index <= pred_index;
+      parked_data <= pred_wdata;
+    end else if (load_active) begin
+      parked <= 1'b0;
+    end
+  end
+
+  assign shadow_write = (pred_write & ~load_waiting) | (parked & load_active);
+  assign shadow_index = parked ? parked_index : pred_index;
+  assign shadow_data = parked ? parked_data : pred_wdata;
+
+  // shadow predicted phases, two slots a word
+  for (genvar i = 0; i < NUM_WORDS; i++) begin : g_shadow
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         shadow[i] <= '0;
-      end else if (pred_write && pred_index == i) begin
-        shadow[i] <= pred_wdata;
+      end else if (shadow_write && shadow_index == i) begin
+        shadow[i] <= shadow_data;
       end
     end
   end
 
   always_comb begin
     pred_rdata = '0;
-    for (int i = 0; i < NUM_PREDICTED; i++) begin
-      if (pred_index == 6'(i)) begin
+    for (int i = 0; i < NUM_WORDS; i++) begin
+      if (pred_index == 5'(i)) begin
         pred_rdata = shadow[i];
       end
     end
@@ -84,6 +119,7 @@ module scorer
 
   // candidate start and hand-over
   assign request = pending | start;
+  assign first_read = history_read & (history_row == 8'd0) & (history_baseline == 2'd0);
   assign last_read = history_read & (history_row == 8'd255) & (history_baseline == 2'd2);
   assign candidate_owed = history_read | pipeline_busy | holding;
 
@@ -100,17 +136,25 @@ module scorer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_phase <= '0;
       window_row <= '0;
       window_count <= '0;
     end else if (begin_candidate) begin
-      for (int b = 0; b < NUM_BASELINES; b++) begin
-        for (int s = 0; s < NUM_SLOTS; s++) begin
-          active_phase[b][s] <= shadow[NUM_SLOTS * b + s][7:0];
-        end
-      end
       window_row <= write_row;
       window_count <= valid_epochs;
+    end
+  end
+
+  // the active set loads as the first read data of the candidate reaches the
+  // lanes, after the last read of the previous candidate has used it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_phase <= '0;
+    end else if (load_active) begin
+      for (int b = 0; b < NUM_BASELINES; b++) begin
+        for (int s = 0; s < NUM_SLOTS; s++) begin
+          active_phase[b][s] <= shadow[WORDS_PER_BASELINE * b + s / 2][16 * (s % 2) +: 8];
+        end
+      end
     end
   end
 
@@ -138,96 +182,87 @@ module scorer
     end
   end
 
-  // phase and epoch window of each read
-  always_comb begin
-    case (history_baseline)
-      2'd0: baseline_phase = active_phase[0];
-      2'd1: baseline_phase = active_phase[1];
-      default: baseline_phase = active_phase[2];
-    endcase
-  end
-
-  assign epoch_age = window_row - 8'd1 - history_row;
-
-  // the phase is picked at the read and carried with it, because the next candidate reloads the active set while the last three reads of this one are in flight
+  // read pipeline, from the request to the accumulators
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_inflight <= '0;
       read_first <= '0;
       read_last <= '0;
       read_baseline <= '0;
-      read_predicted <= '0;
-      read_valid <= '0;
     end else begin
       read_inflight <= {read_inflight[READ_STAGES-2:0], history_read};
-      read_first <= {read_first[READ_STAGES-2:0], history_read & (history_row == 8'd0) & (history_baseline == 2'd0)};
+      read_first <= {read_first[READ_STAGES-2:0], first_read};
       read_last <= {read_last[READ_STAGES-2:0], last_read};
-      read_baseline <= {read_baseline[READ_STAGES-2:0], history_baseline};
-      read_predicted[READ_STAGES-1:1] <= read_predicted[READ_STAGES-2:0];
-      read_valid[READ_STAGES-1:1] <= read_valid[READ_STAGES-2:0];
-      read_predicted[0] <= baseline_phase;
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        read_valid[0][s] <= ({1'b0, epoch_age} < window_count[s]);
-      end
+      read_baseline <= {read_baseline[READ_STAGES-3:0], history_baseline};
     end
   end
 
-  // second read-data stage, kept free of logic because the memories are far from the lanes
+  // epoch window, one decision a row
+  assign epoch_age = window_row - 8'd1 - history_row;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_window
+    assign row_valid[s] = ({1'b0, epoch_age} < window_count[s]);
+  end
+
+  // the three reads of a row share the decision, which is taken at the
+  // baseline 0 read and handed on when that read's data reaches the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= '0;
+      request_valid <= '0;
+      lane_valid <= '0;
     end else begin
-      for (int k = 0; k < NUM_RAMS; k++) begin
-        for (int f = 0; f < 4; f++) begin
-          read_data[k][f] <= history_dout[k][16*f +: 8];
-        end
+      if (history_read && history_baseline == 2'd0) begin
+        request_valid <= row_valid;
+      end
+      if (read_inflight[READ_STAGES-2] && read_baseline[READ_STAGES-2] == 2'd0) begin
+        lane_valid <= request_valid;
       end
     end
   end
 
-  // lane control
+  // fractional bytes of the baseline being read, and its predicted phases
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int f = 0; f < 4; f++) begin
+        case (read_baseline[READ_STAGES-2])
+          2'd0: baseline_data[c][f] = history_dout[c][16*f +: 8];
+          2'd1: baseline_data[c][f] = history_dout[COLUMNS + c][16*f +: 8];
+          default: baseline_data[c][f] = history_dout[2 * COLUMNS + c][16*f +: 8];
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_baseline[READ_STAGES-2])
+      2'd0: lane_phase = active_phase[0];
+      2'd1: lane_phase = active_phase[1];
+      default: lane_phase = active_phase[2];
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residual_inflight <= 1'b0;
-      residual_first <= 1'b0;
-      residual_last <= 1'b0;
-      term_inflight <= 1'b0;
-      term_first <= 1'b0;
-      term_last <= 1'b0;
       sum_last <= 1'b0;
     end else begin
-      residual_inflight <= read_inflight[READ_STAGES-1];
-      residual_first <= read_first[READ_STAGES-1];
-      residual_last <= read_last[READ_STAGES-1];
-      term_inflight <= residual_inflight;
-      term_first <= residual_first;
-      term_last <= residual_last;
-      sum_last <= term_last;
+      sum_last <= read_last[READ_STAGES-1];
     end
   end
 
-  assign pipeline_busy = (|read_inflight) | residual_inflight | term_inflight | sum_last;
+  assign pipeline_busy = (|read_inflight) | sum_last;
 
   // lanes
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_lane
-    localparam int COLUMN = s / 4;
-    localparam int FIELD = s % 4;
-
-    logic [2:0][7:0] lane_field;
-
-    for (genvar b = 0; b < NUM_BASELINES; b++) begin : g_baseline
-      assign lane_field[b] = read_data[HISTORY_RAMS_PER_BASELINE * b + COLUMN][FIELD];
-    end
-
-    score_lane u_lane (
+    score_lane #(
+      .SUM_WIDTH (SUM_WIDTH)
+    ) u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
-      .field       (lane_field),
-      .baseline    (read_baseline[READ_STAGES-1]),
-      .predicted   (read_predicted[READ_STAGES-1][s]),
-      .epoch_valid (read_valid[READ_STAGES-1][s]),
-      .accumulate  (term_inflight),
-      .restart     (term_first),
+      .field       (baseline_data[s / 4][s % 4]),
+      .predicted   (lane_phase[s]),
+      .epoch_valid (lane_valid[s]),
+      .accumulate  (read_inflight[READ_STAGES-1]),
+      .restart     (read_first[READ_STAGES-1]),
       .transfer    (transfer),
       .score       (score[s])
     );
@@ -252,7 +287,7 @@ module scorer
     score_rdata = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if (score_index == 4'(s)) begin
-        score_rdata = {{(32 - SCORE_WIDTH){score[s][SCORE_WIDTH-1]}}, score[s]};
+        score_rdata = 32'($signed(score[s]));
       end
     end
   end
