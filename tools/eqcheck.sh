@@ -35,7 +35,7 @@ rest = re.sub(r"\boutput\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", rest
 open(sys.argv[2], "w").write(head + ";" + rest)
 PY
 
-cp -r "$root/$BUILD_DIR/stages" "$work/in/stages"
+cp -r "$root/$BUILD_DIR/hints" "$work/in/hints"
 lib_list=$(printf "'%s', " $libs | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -49,11 +49,12 @@ golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'hclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
+clock_gates: as_enables
 reset: {rst_core_n: 0, hresetn: 0}
 reset_cycles: 4
 unset_registers: chosen_after_reset
-hints: ['in/stages']
+hints: ['in/hints']
 threads: $THREADS
 budget_wall_s: 900
 report_json: report.json

@@ -15,11 +15,25 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# fine-grain clock gates on enable-loaded banks
+# the inferred gates get their test enable tied low here. The scan swap of the layout ties them to
+# the RTL's own gate_test_enable.
+set_reset_inputs {rst_core_n hresetn}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
 read_rtl -top $::env(TOP) -include rtl {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -stages $build/stages
+# every clk_core register is cleared through the test bypass of the core reset synchronizer, and an
+# enable behind an excepted or untimed clear keeps its multiplexer (no gate). Synthesis alone therefore
+# times rst_core_n and test_mode as ordinary inputs; layout and sign-off keep the SDC as written.
+unset_path_exceptions -from [get_ports rst_core_n]
+set_logic_dc [get_ports test_mode]
+set_input_delay -clock clk_core 0.0 [get_ports {rst_core_n test_mode}]
+
+synthesize
+write_hints $build/hints
 report_results
 report_design_area
 report_cell_usage -flat

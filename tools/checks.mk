@@ -1,0 +1,4 @@
+POPPY ?= poppy
+
+# four-state simulation, compiled and run in one call; exits 1 on $error
+SIMULATE_FOUR_STATE = $(POPPY) sim -nospecify --seed 1
