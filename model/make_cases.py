@@ -30,7 +30,7 @@ TRACK_PERIODS = 10
 
 WORKLOAD_ENTRIES = 5 * TIC_SPACING
 
-SATELLITES = [
+ALL_SATELLITES = [
     model.Satellite(3, 101.30, 1210.0, 0.10, (0.120, -0.310, 0.455)),
     model.Satellite(7, 517.75, -2480.0, 0.62, (-0.205, 0.050, 0.315), bit_flips=(5,)),
     model.Satellite(12, 822.20, 3130.0, 0.33, (0.410, 0.225, -0.095)),
@@ -42,6 +42,8 @@ SATELLITES = [
     model.Satellite(31, 603.80, 3650.0, 0.05, (-0.355, 0.440, 0.020)),
     model.Satellite(2, 1011.15, -110.0, 0.76, (0.185, -0.250, -0.405), bit_flips=(3, 7)),
 ]
+
+SATELLITES = ALL_SATELLITES[:model.NUM_CHANNELS]
 
 # initial errors of software's estimates, per channel: chips, hertz, cycles
 START_ERRORS = [

@@ -372,13 +372,16 @@ def test_loops_pull_in():
 
 # history and scorer
 
+HISTORY_CHANNELS = 10
+
+
 def history_block():
-    block = model.Block()
-    for number in range(model.NUM_CHANNELS):
+    block = model.Block(num_channels=HISTORY_CHANNELS)
+    for number in range(HISTORY_CHANNELS):
         block.write(model.channel_address(number, model.CH_OFFSET1), 0x001000 * (number + 1))
         block.write(model.channel_address(number, model.CH_OFFSET2), 0xFFF000 - 0x100 * number)
         block.write(model.channel_address(number, model.CH_OFFSET3), 0x7FFF00)
-    block.write(model.ADDR_CHANNEL_ENABLE, (1 << model.NUM_CHANNELS) - 1)
+    block.write(model.ADDR_CHANNEL_ENABLE, (1 << HISTORY_CHANNELS) - 1)
     return block
 
 
@@ -391,7 +394,7 @@ def test_history_rows_and_epoch():
     block.write(model.ADDR_CONTROL, 0)
     block.tic()
     assert block.read(model.ADDR_EPOCH) == 6 << 16 | 7
-    assert block.valid_epochs[:model.NUM_CHANNELS] == [6] * model.NUM_CHANNELS
+    assert block.valid_epochs[:HISTORY_CHANNELS] == [6] * HISTORY_CHANNELS
     assert block.read(model.history_address(0, 0, 5, 0)) == 0x0020_0010
     assert block.read(model.history_address(1, 2, 0, 0)) == 0xFFE7_FFE8
     assert block.read(model.history_address(2, 1, 3, 1)) == 0x7FFF_7FFF
@@ -405,8 +408,8 @@ def test_scorer_window_and_cosine():
     block = history_block()
     for _ in range(10):
         block.tic()
-    block.write(model.ADDR_CHANNEL_ENABLE, (1 << model.NUM_CHANNELS) - 1 - 2)
-    block.write(model.ADDR_CHANNEL_ENABLE, (1 << model.NUM_CHANNELS) - 1)
+    block.write(model.ADDR_CHANNEL_ENABLE, (1 << HISTORY_CHANNELS) - 1 - 2)
+    block.write(model.ADDR_CHANNEL_ENABLE, (1 << HISTORY_CHANNELS) - 1)
     for _ in range(4):
         block.tic()
     for b in range(3):
@@ -444,14 +447,14 @@ def test_scorer_holds_second_candidate_until_read():
 
 
 def test_access_errors():
-    block = model.Block()
+    block = model.Block(num_channels=10)
     assert block.read(model.ADDR_BLOCK_ID) == 0x5042010A
     with pytest.raises(model.AccessError):
         block.write(model.channel_address(0, model.CH_STATUS), 1)
     with pytest.raises(model.AccessError):
         block.write(model.ADDR_EPOCH, 1)
     with pytest.raises(model.AccessError):
-        block.read(model.channel_address(model.NUM_CHANNELS, model.CH_PRN))
+        block.read(model.channel_address(10, model.CH_PRN))
     with pytest.raises(model.AccessError):
         block.read(0x003C)
     with pytest.raises(model.NotModelled):

@@ -1,7 +1,7 @@
 package pordenone_pkg;
 
   // sizes
-  localparam int NUM_CHANNELS = 10;
+  localparam int NUM_CHANNELS = 8;
   localparam int MAX_CHANNELS = 12;
   localparam int NUM_ANTENNAS = 4;
   localparam int NUM_BASELINES = 3;
