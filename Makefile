@@ -4,6 +4,8 @@ TOP := pordenone_bb
 BUILD := build/$(TOP)
 SCRATCH := build/flow_scratch
 THREADS ?= 8
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/pordenone_bb.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC)
@@ -11,12 +13,18 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC)
 export BUILD_DIR := $(BUILD)
 export TOP SDC THREADS RTL_FILES
 
-.PHONY: synth floorplan global_place place ci-flow eqcheck early check-floorplan check-floorplan-fault clean FORCE
+.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final ci-flow eqcheck early \
+    check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+gds: $(BUILD)/$(TOP).gds
+picture: $(BUILD)/place.png $(BUILD)/route.png congestion-picture
+final: gds picture
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
 # rewritten only when that hash differs.
@@ -50,6 +58,32 @@ $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(RUN_LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,,$(BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(RUN_LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,,$(BUILD)/cts.odb $(FLOW_COMMON) flow/route.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(RUN_LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+
+$(BUILD)/$(TOP).gds: $(BUILD)/route.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/route.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1 || \
+	    { tail -20 $(BUILD)/gds.log; exit 1; }
+
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1 || \
+	    { tail -20 $(BUILD)/$*_picture.log; exit 1; }
+
+# the congestion map of the last global route, also where routing stopped at its gate
+congestion-picture:
+	$(KLAYOUT) -zz -r flow/congestion.py -rd def_file=$(BUILD)/cts.def -rd report_file=$(BUILD)/congestion.rpt \
+	    -rd image_file=$(BUILD)/congestion.png > $(BUILD)/congestion_picture.log 2>&1 || \
+	    { tail -20 $(BUILD)/congestion_picture.log; exit 1; }
 
 eqcheck: $(BUILD)/global_place.odb
 	$(PROVE_EQUAL) $(BUILD)/global_place.v $(SCRATCH)/eqcheck

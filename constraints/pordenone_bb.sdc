@@ -62,7 +62,9 @@ set_output_delay {*}$core_arrival -max 3.0 [get_ports irq]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports irq]
 
 # ahb-lite slave
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# hresetn is released synchronously to hclk and used without a synchronizer, so its recovery and
+# removal are timed with the bus inputs.
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay {*}$bus_arrival -max 6.75 $bus_inputs
 set_input_delay {*}$bus_arrival -min 0.0 $bus_inputs
@@ -72,9 +74,6 @@ set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
 # rst_core_n is asserted with no relation to clk_core, so its paths get a bound and no hold check.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-# hresetn is asserted at any time and has no port budget, so it is bounded like the core reset.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # scan
 # the chain ports carry nothing in func, but keep an ordinary port budget there so that the first and

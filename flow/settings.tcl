@@ -2,7 +2,7 @@
 set top pordenone_bb
 set build_dir $::env(BUILD_DIR)
 set sdc_file constraints/pordenone_bb.sdc
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # kit
 # the layout reads the LEF views of the flow platform, which sign-off reads too: the kit's own
@@ -18,6 +18,11 @@ set slow_libs [list \
     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${history_macro}_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${filter_macro}_slow_1p08V_125C.lib]
+# the kit's memories have no -40 C view, so the fast corner takes their -55 C one
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/${history_macro}_fast_1p32V_m55C.lib \
+    $kit_dir/sg13g2_sram/lib/${filter_macro}_fast_1p32V_m55C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
@@ -60,7 +65,13 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set lockup_cell sg13g2_dllrq_1
+set clock_gate_cell sg13g2_slgcp_1
 set tie_high_cell sg13g2_tiehi
 
 # placement
 set place_density 0.60
+
+# timing repair
+set setup_margin 0.05
+# hold into the memories needs a margin at the fast corner
+set hold_margin 0.1

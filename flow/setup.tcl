@@ -1,5 +1,9 @@
+define_corners slow fast
 foreach lib $slow_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
 }
 
 if {[info exists start_stage]} {

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/pordenone_bb/synth.v"
-def = "build/pordenone_bb/place.def"
+def = "build/pordenone_bb/route.def"
+gds = "build/pordenone_bb/pordenone_bb.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,12 @@ reason = "scan chains are stitched by location after global placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_core to hclk"
+
+# hresetn, released synchronously to hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 6.75]
 
 # budgets that the SDC also gives outside the modes of the specification's entries
 [[timing.port]]
