@@ -7,7 +7,7 @@ input on ``clk_core``, the measurement stream and ``irq`` on ``clk_core``, and a
 record field, and the outcome wherever two requests can meet on one register or
 resource. Numbers are two's complement unless a field is called unsigned, and
 ``round`` rounds halves up.
-``N`` is ``NUM_CHANNELS`` (10 in this revision).
+``N`` is ``NUM_CHANNELS`` (8 in this revision).
 
 Ports
 -----
@@ -40,7 +40,8 @@ Ports
    * - ``tic``
      - in
      - clk_core
-     - Epoch strobe; every rising edge seen at a ``clk_core`` edge is one epoch
+     - Epoch strobe; every rising edge seen at a ``clk_core`` edge is one
+       epoch. Rising edges must be at least 10 ``clk_core`` cycles apart
    * - ``meas_data[63:0]``, ``meas_valid``, ``meas_last``
      - out
      - clk_core
@@ -239,7 +240,7 @@ Tic write
    At each tic, unless ``CONTROL.HISTORY_HOLD`` is 1, the history writes row
    ``HISTORY_ROW`` of all nine memories with the fields of the enabled channels
    (the other fields keep their contents), then advances ``HISTORY_ROW`` modulo
-   256. The nine writes are issued within three cycles of the tic. Every enabled
+   256. The nine writes reach the memories within six cycles of the tic. Every enabled
    channel's valid-epoch count rises by one, up to 256, and every disabled
    channel's count is cleared, since the row that it skipped breaks its
    window. A start clears the channel's count too. Loop write-backs and AHB writes of channel registers wait
@@ -349,7 +350,7 @@ returns. A single access takes at most 10 ``hclk`` cycles from its address
 phase to its last data cycle, plus the wait for a free memory port on history
 and filter-state reads. A transfer that follows another at once waits until
 the previous acknowledge has fallen, and takes at most 13 ``hclk`` cycles. A
-write to a channel register or to ``CHANNEL_ENABLE`` can wait four more
+write to a channel register or to ``CHANNEL_ENABLE`` can wait seven more
 ``clk_core`` cycles while a tic is being written. Unaligned addresses get
 ERROR. An ERROR response is two cycles, the first with
 ``hreadyout`` low. IDLE and BUSY transfers get a zero-wait OKAY. The outcomes
@@ -383,7 +384,7 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
    * - 0x0000
      - BLOCK_ID
      - RO
-     - 0x5042010A
+     - 0x50420108
      - 0x50, 0x42, version 0x01, ``N``
    * - 0x0004
      - BLOCK_STATUS
@@ -527,9 +528,11 @@ AHB write and loop write-back of one channel register
    stored filter state once ``STATE_VALID`` is set.
 
 Tic writes and AHB reads against scorer reads of the history
-   The scorer reads each memory in one cycle of three. Tic writes and AHB reads
-   use the other two, so they never stall a candidate. An AHB read waits at
-   most two cycles for its memory.
+   The nine memories form five banks, and the two memories of a bank are never
+   read by the scorer in the same cycle. The scorer has priority, so it is
+   never stalled. Tic writes take the cycles in which a memory's bank is free,
+   and AHB reads come last; an AHB read waits at most eight cycles for its
+   bank.
 
 AHB read of the filter-state memory against the loop engine
    The engine has priority. An AHB read waits until the engine leaves the

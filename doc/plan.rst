@@ -68,9 +68,12 @@ channels need at most 640 of every 2,046 cycles and the engine is idle most of
 the time.
 
 The scorer reads address ``t/3`` of the three memories of baseline ``t mod 3``
-in cycle ``t``. Each memory is therefore read in one cycle of three, and tic
-writes and AHB reads use the other two, so a candidate is never stalled and
-takes exactly 768 cycles.
+in cycle ``t``. The nine memories form five banks of two facing memories (the
+ninth alone), which share one set of pin registers and one read register, and
+the two memories of a bank hold different baselines, so the scorer never reads
+a bank twice in one cycle. Tic writes and AHB reads take the bank cycles that
+the scorer leaves free, so a candidate is never stalled and takes exactly 768
+cycles. The banks halve the data nets that leave the memory block.
 
 Clocks, resets and modes
 ------------------------
@@ -258,7 +261,10 @@ where 0.889 mm2 is nine 256x64 macros (0.0932 mm2 each) and one 64x64 macro
 
 The SRAMs block Metal1 to Metal4 and Metal5 east to west, so a channel between
 two facing SRAMs can be left only at its ends. The history block therefore
-has two columns that open onto one central corridor of 170 um.
+has two columns that open onto one central corridor of 170 um, and no channel
+end faces a gap narrower than the corridor. The east column stands 170 um
+clear of the core's east edge, so its channels are left at both ends, and the
+west column's channels open onto the channel tiles west of it.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +272,20 @@ has two columns that open onto one central corridor of 170 um.
    * - Region
      - Content
    * - North-east, top 780 um
-     - two columns of 784 um either side of the corridor, the east one flush
-       with the core's east edge. Each column holds two facing pairs of
-       history SRAMs (R0 above MX) across 80 um channels that contain their
-       read-data registers and input drivers. Under the west column the
-       filter-state SRAM faces south onto the loop engine, under the east
-       column the ninth history SRAM faces south onto the scorer
+     - two columns of 784 um either side of the corridor, the east one 170 um
+       clear of the core's east edge. Each column holds two banks, each a
+       facing pair of history SRAMs (R0 above MX) across an 80 um channel
+       that contains the bank's shared pin registers, its one read-data
+       register and the input drivers. From north to south, the west column
+       holds bank 0 (``h[0].s[0]`` above ``h[1].s[0]``) and bank 1
+       (``h[2].s[0]`` above ``h[0].s[1]``), the east column bank 2
+       (``h[1].s[1]`` above ``h[2].s[1]``) and bank 3 (``h[0].s[2]`` above
+       ``h[1].s[2]``). Under the west column the filter-state SRAM faces
+       south onto the loop engine, under the east column bank 4
+       (``h[2].s[2]`` alone) faces south onto the scorer, with its registers
+       in a band of channel depth under it
+   * - Between the east column and the east edge
+     - logic cells, and the east ends of the east column's channels
    * - Corridor and south of it
      - scorer lanes, candidate registers, second read-data stage, shared write
        buses of both columns

@@ -135,44 +135,74 @@ Phase history
    the rising edge is registered. ``tic_count`` already counts this tic in that
    cycle, and ``write_row`` is the row that this tic writes.
 
+Memory banks
+   The nine memories form five banks. The two memories of a bank face each
+   other across one channel and are never read by the scorer in the same
+   cycle, so they share one set of pin registers and one read-data register.
+
+   ==== ====================== ================================
+   Bank Memories ``(b, s)``    Scorer reads it when ``b`` is
+   ==== ====================== ================================
+   0    (0, 0), (1, 0)         0, 1
+   1    (2, 0), (0, 1)         2, 0
+   2    (1, 1), (2, 1)         1, 2
+   3    (0, 2), (1, 2)         0, 1
+   4    (2, 2)                 2
+   ==== ====================== ================================
+
+   A bank performs one access a cycle. The scorer has priority, then tic
+   writes (the first memory listed before the second), then host reads.
+
 Memory pins
-   Every memory input (enable, write, address, data and mask) comes from a
-   register placed at the macro, loaded by the arbitration in the cycle before
-   the access. ``busy`` stays high while one of these registers holds an
-   access, so the memory always gets the edge that performs it.
+   Address, write data and mask come from registers shared by the bank, and
+   enable and write from registers of each memory. All are placed at the
+   macros and loaded by the arbitration in the cycle before the access. The
+   write data and mask are those of the memory being written. ``busy`` stays
+   high while one of these registers holds an access, so the memory always
+   gets the edge that performs it.
 
 Tic write
-   At edge ``E`` of ``tic_event`` the history latches its write request unless
-   ``hold`` is 1. It arbitrates the six memories that the scorer does not read
-   in the next cycle and the other three in the cycle after (all nine at once
-   when the scorer is idle), then advances ``write_row`` and the valid-epoch
-   counts. A write reaches the memory pins one cycle after its arbitration, so
-   the last one is at the pins in the third cycle after ``tic_event``.
+   At edge ``E`` of ``tic_event`` the history arbitrates its first writes,
+   unless ``hold`` is 1, and latches the rest as pending. A bank takes its
+   writes in cycles in which the scorer does not read it. Banks 0 to 3 are
+   free in one cycle of three while a candidate runs, so the second write of
+   such a bank is arbitrated at most five cycles after ``tic_event`` and
+   reaches the pins in the sixth. With the scorer idle, every write is at the
+   pins by the second cycle. ``write_row`` and the valid-epoch counts advance
+   after the last write. A ``tic_event`` that comes while writes are still
+   pending writes no row, so tics must be at least six cycles apart.
 
 ``wb_inhibit``
-   ``tic_event | tic_write_pending``. While it is high no channel register may
-   change (loop write-backs and ``chan_cfg_write`` wait), so the fields written
-   equal the snapshot that the stream takes at edge ``E`` of ``tic_event``.
+   ``tic_event | tic_write_pending``, high for at most six cycles a tic. While
+   it is high no channel register may change (loop write-backs and
+   ``chan_cfg_write`` wait), so the fields written equal the snapshot that the
+   stream takes at edge ``E`` of ``tic_event``.
 
 Scorer reads
    ``history_read``, ``history_baseline`` and ``history_row`` are registered
    outputs of the scorer in cycle ``t``. The history arbitrates with them in
-   cycle ``t``, drives the three memories ``k = 3b + s`` (``s`` = 0 to 2) in
-   cycle ``t+1``, and loads each one's data into ``dout[k]`` at edge ``t+3``.
-   The scorer's second read-data stage loads from ``dout`` at edge ``t+4``.
+   cycle ``t``, drives the three memories of baseline ``b`` in cycle ``t+1``,
+   and loads each one's data into the read-data register of its bank at edge
+   ``t+3``. The scorer's second read-data stage takes each slot group from
+   the bank that holds it for baseline ``b`` and loads at edge ``t+4``.
 
-``dout``
-   The read-data register at the memory pins, fed straight from the macro
-   output. It has no reset and loads at every edge. The macro holds the data
-   of its last read, so ``dout[k]`` keeps that data until the next read of
-   memory ``k``.
+``dout[j]``
+   The read-data register of bank ``j``, fed through a 2-to-1 multiplexer from
+   the macro outputs of its two memories. The multiplexer is steered by a
+   register that records which memory of the bank was read last and is
+   loaded when the read is at the pins. ``dout`` has no reset and loads at
+   every edge. A macro holds the data of its last read, so ``dout[j]`` keeps
+   that data until the next read of the bank.
 
 ``host_read_req``
-   Level from ``core_regs`` with ``host_read_addr = {k[3:0], row[7:0], half}``.
-   The history arbitrates memory ``k`` in a cycle that the scorer leaves free
-   (cycle ``a``) and pulses ``host_read_done`` in cycle ``a+3``, with the 32-bit
-   half on ``host_read_data``. ``core_regs`` drops the request in the cycle
-   after. ``dout[k]`` is loaded by host reads too.
+   Level from ``core_regs`` with ``host_read_addr = {k[3:0], row[7:0], half}``
+   and ``k = 3b + s``. The history arbitrates memory ``k`` in a cycle in which
+   its bank has neither a scorer read nor a pending tic write (cycle ``a``),
+   and pulses ``host_read_done`` in cycle ``a+3``, with the 32-bit half on
+   ``host_read_data``. With tics at least ten cycles apart, ``a`` is at most
+   eight cycles after the first cycle of the request. ``core_regs`` drops the
+   request in the cycle after ``host_read_done``. The bank's ``dout`` is
+   loaded by host reads too.
 
 ``valid_epochs[s]``
    Nine-bit counts, cleared by ``chan_start[s]``, raised at each tic write for

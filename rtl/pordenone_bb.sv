@@ -119,7 +119,7 @@ module pordenone_bb
   logic scorer_read;
   logic [1:0] scorer_baseline;
   logic [7:0] scorer_row;
-  logic [8:0][63:0] history_dout;
+  logic [4:0][63:0] history_dout;
 
   // scorer
   logic pred_write;

@@ -14,7 +14,7 @@ module scorer
   output logic                       history_read,
   output logic [1:0]                 history_baseline,
   output logic [7:0]                 history_row,
-  input  logic [8:0][63:0]           history_dout,
+  input  logic [4:0][63:0]           history_dout,
   input  logic [7:0]                 write_row,
   input  logic [NUM_SLOTS-1:0][8:0]  valid_epochs,
   output logic                       busy,
@@ -30,6 +30,17 @@ module scorer
   localparam int NUM_WORDS = NUM_BASELINES * WORDS_PER_BASELINE;
   localparam int COLUMNS = HISTORY_RAMS_PER_BASELINE;
   localparam int READ_STAGES = 4;
+
+  // bank that holds memory 3b + s
+  function automatic int memory_bank(int k);
+    case (k)
+      0, 3: return 0;
+      6, 1: return 1;
+      4, 7: return 2;
+      2, 5: return 3;
+      default: return 4;
+    endcase
+  endfunction
 
   // 768 terms of at most 127 in magnitude stay within 18 bits, so the upper
   // bits of the 20-bit score are copies of the sign
@@ -220,14 +231,14 @@ module scorer
     end
   end
 
-  // fractional bytes of the baseline being read, and its predicted phases
+  // fractional bytes of the baseline being read, from the bank that holds each slot group
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       for (int f = 0; f < 4; f++) begin
         case (read_baseline[READ_STAGES-2])
-          2'd0: baseline_data[c][f] = history_dout[c][16*f +: 8];
-          2'd1: baseline_data[c][f] = history_dout[COLUMNS + c][16*f +: 8];
-          default: baseline_data[c][f] = history_dout[2 * COLUMNS + c][16*f +: 8];
+          2'd0: baseline_data[c][f] = history_dout[memory_bank(c)][16*f +: 8];
+          2'd1: baseline_data[c][f] = history_dout[memory_bank(COLUMNS + c)][16*f +: 8];
+          default: baseline_data[c][f] = history_dout[memory_bank(2 * COLUMNS + c)][16*f +: 8];
         endcase
       end
     end
