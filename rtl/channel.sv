@@ -421,7 +421,8 @@ module channel
     end
   end
 
-  assign dump_pending = pending & enable;
+  // a dump left from before a disable must not show in the start cycle, while pending still holds it
+  assign dump_pending = pending & enable & ~start;
   assign dump_overrun = dump_done & pending & ~dump_ack;
 
 endmodule
