@@ -1,0 +1,117 @@
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_STAGES := build/pordenone_bb
+SIGNOFF_OUT := build/signoff/pordenone_bb
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# the latest layout stage with both a database and a netlist
+CHECK_STAGE = $(firstword $(foreach stage,final route cts place global_place,$(if $(and $(wildcard $(CHECK_STAGES)/$(stage).odb),$(wildcard $(CHECK_STAGES)/$(stage).v)),$(stage))))
+CHECK_DATABASE = $(CHECK_STAGES)/$(CHECK_STAGE).odb
+
+MEMORY_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+CELL_LIBRARY_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+CHECK_CORNERS := slow typ fast
+MAX_INSERTION_NS := 3.0
+MAX_SKEW_NS := 0.6
+
+.PHONY: checks check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
+    check-faults check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+
+checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-targets
+
+# two-state cell models from the typical Liberty, which gives the clock gate cell no function
+$(CHECKS)/cells/stdcell_models.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+# scan shift through every chain
+SCAN_NAME ?= scan_shift
+SCAN_EDIT ?=
+
+check-scan-shift: $(CHECKS)/cells/stdcell_models.v
+	@scripts/scan_shift.sh $(CHECK_STAGES)/$(CHECK_STAGE).v $(CHECK_STAGES)/global_place.log \
+	    $(CHECKS)/$(SCAN_NAME) $(CHECKS)/$(SCAN_NAME).txt $(SCAN_EDIT)
+
+# four-state simulation of the RTL
+XPROP_NAME ?= xprop
+XPROP_RTL ?= $(CHECK_RTL)
+
+check-xprop:
+	@mkdir -p $(CHECKS)/xprop
+	@$(SIMULATE_FOUR_STATE) --top xprop_tb -I rtl $(XPROP_RTL) scripts/xprop_tb.sv \
+	    $(addprefix -v ,$(CELL_LIBRARY_MODELS) $(MEMORY_MODELS)) > $(CHECKS)/xprop/$(XPROP_NAME).log 2>&1; \
+	status=$$?; \
+	figure=$$(sed -n 's/^xprop: \([0-9]* cycles with an unknown control output\)/\1/p' $(CHECKS)/xprop/$(XPROP_NAME).log); \
+	if [ $$status -eq 0 ] && [ -n "$$figure" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict xprop: $${figure:-no result, see $(CHECKS)/xprop/$(XPROP_NAME).log}" | tee $(CHECKS)/$(XPROP_NAME).txt; \
+	[ $$verdict = PASS ]
+
+# insertion delay and skew over every clk_core sink
+CLOCK_TREE_NAME ?= clock_tree
+CHECK_PARASITICS = $(if $(filter final route,$(CHECK_STAGE)),$(SIGNOFF_OUT)/parasitics)
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)/$(CLOCK_TREE_NAME)
+	@for corner in $(CHECK_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_DATABASE=$(CHECK_DATABASE) CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	    CHECK_RESULT=$(CHECKS)/$(CLOCK_TREE_NAME)/$$corner.txt \
+	    $(RUN_LAYOUT) scripts/clock_tree.tcl > $(CHECKS)/$(CLOCK_TREE_NAME)/$$corner.log 2>&1 & \
+	done; \
+	wait
+	@cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$(CLOCK_TREE_NAME)/$(corner).txt) 2>/dev/null | \
+	awk -v corners=$(words $(CHECK_CORNERS)) -v insertion_limit=$(MAX_INSERTION_NS) \
+	    -v skew_limit=$(MAX_SKEW_NS) -v stage=$(CHECK_STAGE) ' \
+	    / insertion / { measured++; parasitics = $$2; if ($$9 > insertion) insertion = $$9; if ($$12 > skew) skew = $$12 } \
+	    /^no |sinks, of them/ { problems++ } \
+	    END { \
+	        verdict = (measured == corners && !problems && insertion <= insertion_limit && skew <= skew_limit) ? "PASS" : "FAIL"; \
+	        printf "%s clock_tree: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), %d of %d corners, %s, %s parasitics\n", \
+	            verdict, insertion, insertion_limit, skew, skew_limit, measured, corners, stage, parasitics }' | \
+	tee $(CHECKS)/$(CLOCK_TREE_NAME).txt
+	@cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$(CLOCK_TREE_NAME)/$(corner).txt) >> $(CHECKS)/$(CLOCK_TREE_NAME).txt 2>/dev/null; \
+	grep -q "^PASS" $(CHECKS)/$(CLOCK_TREE_NAME).txt
+
+# idle against full-load standard-cell power
+check-idle-power: $(CHECKS)/cells/stdcell_models.v
+	@RUN_LAYOUT="$(RUN_LAYOUT)" scripts/idle_power.sh $(CHECK_STAGES) $(CHECK_STAGE) $(CHECKS)/idle_power \
+	    $(CHECKS)/idle_power.txt $(CHECK_PARASITICS)
+
+# utilization and clock gating
+TARGETS_NAME ?= targets
+
+check-targets:
+	@mkdir -p $(CHECKS)/$(TARGETS_NAME)
+	@for database in $(CHECK_STAGES)/floorplan.odb $(CHECK_DATABASE); do \
+	    stage=$$(basename $$database .odb); \
+	    CHECK_DATABASE=$$database CHECK_RESULT=$(CHECKS)/$(TARGETS_NAME)/$$stage.txt \
+	    $(RUN_LAYOUT) scripts/block_targets.tcl > $(CHECKS)/$(TARGETS_NAME)/$$stage.log 2>&1; \
+	done
+	@cat $(CHECKS)/$(TARGETS_NAME)/floorplan.txt $(CHECKS)/$(TARGETS_NAME)/$(CHECK_STAGE).txt 2>/dev/null | \
+	awk '{ verdicts = verdicts $$1 " "; sub(/^[A-Z]+ /, ""); text = text (text ? "; " : "") $$0 } \
+	    END { print ((verdicts == "PASS PASS ") ? "PASS" : "FAIL") " targets: " (text ? text : "no result") }' | \
+	tee $(CHECKS)/$(TARGETS_NAME).txt
+	@grep -q "^PASS" $(CHECKS)/$(TARGETS_NAME).txt
+
+# each check must fail on its planted fault
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+check-scan-shift-fault:
+	@! $(CHECK_MAKE) check-scan-shift SCAN_NAME=scan_shift_fault SCAN_EDIT=tests/faults/scan_enable_lost.awk
+
+check-xprop-fault:
+	@! $(CHECK_MAKE) check-xprop XPROP_NAME=xprop_fault \
+	    XPROP_RTL="$(subst rtl/reset_sync.sv,tests/faults/reset_sync_no_reset.sv,$(CHECK_RTL))"
+
+check-clock-tree-fault:
+	@! CHECK_CHANGE=tests/faults/clock_tree_loaded_leaf.tcl $(CHECK_MAKE) check-clock-tree CLOCK_TREE_NAME=clock_tree_fault
+
+check-targets-fault:
+	@! CHECK_CHANGE=tests/faults/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
+
+check-faults: check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
