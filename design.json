@@ -32,6 +32,7 @@
     "top": "pordenone_bb_tb",
     "files": ["tb/pordenone_bb_tb.sv"],
     "inc": ["tb"],
+    "timescale": "1ns/1ps",
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [

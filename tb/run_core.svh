@@ -199,14 +199,14 @@ task automatic run_scorer();
     program_channel(c, 6'(c + 1), 32'h8000_0000, 32'h0, 32'h0, 24'($urandom), 24'($urandom),
                     24'($urandom));
   set_control(1'b0, 1'b0);
-  set_enable(N'((1 << N) - 1) & ~N'(1 << 7));
+  set_enable(N'((1 << N) - 1) & ~N'(1 << (N - 1)));
 
-  // channel 7 joins late and channel 9 leaves early, so their valid epochs differ
+  // the last channel joins late and the one before it leaves early, so valid epochs differ
   for (int t = 0; t < 20; t++) begin
     if (t == 12)
-      set_enable(expected_enable | N'(1 << 7));
+      set_enable(expected_enable | N'(1 << (N - 1)));
     if (t == 16)
-      set_enable(expected_enable & ~N'(1 << 9));
+      set_enable(expected_enable & ~N'(1 << (N - 2)));
     for (int k = 0; k < 3; k++)
       write_channel($urandom_range(N - 1), CH_OFFSET1 + 3'($urandom_range(2)), 32'($urandom));
     send_tic();

@@ -379,7 +379,7 @@ task automatic run_registers();
   set_control(1'b0, 1'b0);
   wait_records(2, 200);
 
-  // filter-state reads while the loop engine serves ten simultaneous dumps
+  // filter-state reads while the loop engine serves a dump of every channel
   start_tracking('1);
   feed_random(48);
   for (int i = 0; i < 4; i++) begin
@@ -392,7 +392,7 @@ task automatic run_registers();
   for (int i = 0; i < 4; i++)
     ahb_expect(filter_state_address((i < 2) ? 63 : 48 + i, i % 2), first_read[i],
                "unused filter-state word read again");
-  ahb_expect(ADDR_STATE_VALID, 32'((1 << N) - 1), "STATE_VALID after ten dumps");
+  ahb_expect(ADDR_STATE_VALID, 32'((1 << N) - 1), "STATE_VALID after a dump of every channel");
   ahb_read(ADDR_DUMP_CYCLES, data);
   if (data[7:0] == 0 || data[7:0] > 64 || data[15:8] > data[7:0])
     fail($sformatf("DUMP_CYCLES 0x%08h", data));
