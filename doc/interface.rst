@@ -164,7 +164,8 @@ The loop engine takes pending dumps round-robin from the lowest channel number
 after the last one served, and retires each within 64 cycles from its first
 gather cycle to its write-back. ``DUMP_CYCLES`` reports that interval. With
 ``CONTROL.LOOP_ENABLE`` at 0 dumps are taken and discarded without any
-write-back.
+write-back. The engine reads ``LOOP_ENABLE`` when it takes a dump, so a change
+while a dump is being served applies from the next dump.
 
 Normalization
    ``m`` is the largest magnitude of the twelve dump values. With ``b`` the bit

@@ -1,6 +1,6 @@
 // with equal proportional and integral shifts a first write-back from zero state gives
 // rate = base + 2 * integ and offset = offset + (2 * integ >>> 16)
-task automatic check_first_writeback(int c, bit program_first);
+task automatic check_first_writeback(int c, bit program_first, bit clear_loop_enable = 1'b0);
   logic [31:0] carrier_base;
   logic [31:0] code_base;
   logic [31:0] offset_before [3];
@@ -25,7 +25,14 @@ task automatic check_first_writeback(int c, bit program_first);
   if (data[c])
     fail($sformatf("STATE_VALID of channel %0d set before its first write-back", c));
 
-  feed_random(60);
+  // LOOP_ENABLE counts as it was when the dump was taken, so clearing it mid-dump keeps the write-back
+  if (clear_loop_enable) begin
+    feed_random(46);
+    core_wait(10);
+    set_control(1'b0, 1'b0);
+  end else begin
+    feed_random(60);
+  end
   core_wait(150);
   ahb_read(ADDR_STATE_VALID, data);
   if (!data[c])
@@ -191,6 +198,7 @@ task automatic run_scorer();
   scores_t expected [4];
   scores_t late [3];
   logic [31:0] data;
+  logic [31:0] ninth_memory [12][2];
   int rises;
 
   watchdog_cycles = 150000;
@@ -201,24 +209,34 @@ task automatic run_scorer();
   set_control(1'b0, 1'b0);
   set_enable(N'((1 << N) - 1) & ~N'(1 << (N - 1)));
 
-  // the last channel joins late and the one before it leaves early, so valid epochs differ
-  for (int t = 0; t < 20; t++) begin
-    if (t == 12)
-      set_enable(expected_enable | N'(1 << (N - 1)));
-    if (t == 16)
+  // the last channel joins late and the one before it restarts, so valid epochs differ.
+  // Forty tics take every count past 32.
+  for (int t = 0; t < 40; t++) begin
+    if (t == 2)
       set_enable(expected_enable & ~N'(1 << (N - 2)));
+    if (t == 4)
+      set_enable(expected_enable | N'(1 << (N - 1)));
+    if (t == 5)
+      set_enable(expected_enable | N'(1 << (N - 2)));
     for (int k = 0; k < 3; k++)
       write_channel($urandom_range(N - 1), CH_OFFSET1 + 3'($urandom_range(2)), 32'($urandom));
     send_tic();
     core_wait(30);
   end
   ahb_expect(ADDR_EPOCH, {8'h0, 8'(expected_row), 16'(tic_total)}, "EPOCH before the candidates");
-  read_history(expected_row, 20);
+  read_history(expected_row, 40);
+  for (int a = 0; a < 12; a++)
+    for (int half = 0; half < 2; half++)
+      ahb_read(history_address(2, 2, a, half), ninth_memory[a][half]);
 
-  // first candidate after reset
+  // first candidate after reset, with reads of the ninth memory while the scorer also reads it
   write_all_predicted();
   expected[0] = compute_scores(expected_row);
   ahb_write(ADDR_SCORER_CONTROL, 32'h1);
+  for (int a = 0; a < 12; a++)
+    for (int half = 0; half < 2; half++)
+      ahb_expect(history_address(2, 2, a, half), ninth_memory[a][half],
+                 "history memory (2, 2) read during a candidate");
   ahb_poll(ADDR_SCORER_STATUS, 32'h4, data, 3000);
   read_scores(expected[0], "first candidate");
 
@@ -315,8 +333,21 @@ task automatic run_history();
     send_tic();
     core_wait($urandom_range(400, 40));
   end
+
+  // offset writes swept across the tic write, on memories that take the second write of their bank
+  for (int pass = 0; pass < 2; pass++)
+    for (int delay = 0; delay < 24; delay++) begin
+      fork
+        write_channel((pass == 0) ? 1 : 5, (pass == 0) ? CH_OFFSET2 : CH_OFFSET1, $urandom);
+        begin
+          core_wait(delay);
+          send_tic();
+        end
+      join
+      core_wait(60);
+    end
   source_mode = SOURCE_OFF;
-  wait_records(48, 1000);
+  wait_records(tic_total, 1000);
   ahb_expect(ADDR_EPOCH, {8'h0, 8'(expected_row), 16'(tic_total)}, "EPOCH after the tics");
   ahb_expect(ADDR_MEAS_SKIPPED, 32'h0, "MEAS_SKIPPED");
 
@@ -412,6 +443,11 @@ task automatic run_channels();
     wait_channels_ready(N'(1 << 3));
     check_first_writeback(3, 1'b0);
   end
+
+  // LOOP_ENABLE cleared while the engine works on a dump taken with it set
+  set_enable('0);
+  check_first_writeback(2, 1'b1, 1'b1);
+  ahb_expect(ADDR_CONTROL, 32'h0, "CONTROL after LOOP_ENABLE was cleared");
 
   ahb_expect(ADDR_DUMP_OVERRUN, 32'h0, "DUMP_OVERRUN");
   ahb_read(ADDR_DUMP_CYCLES, data);

@@ -172,6 +172,22 @@ task automatic run_resets();
   check_latency = 1'b1;
   source_mode = SOURCE_OFF;
   core_wait(100);
+
+  // core reset just after a clk_core edge, with a record waiting and irq high
+  ahb_write(ADDR_IRQ_ENABLE, 32'h1);
+  ready_percent = 0;
+  send_tic();
+  core_wait(10);
+  if (!meas_valid || !irq)
+    fail("no record waiting or irq low before the core reset");
+  rst_core_n = 1'b0;
+  #1ns;
+  if (meas_valid || irq)
+    fail("meas_valid or irq still high in the cycle in which rst_core_n asserted");
+  ready_percent = 100;
+  core_wait(10);
+  rst_core_n = 1'b1;
+  wait_core_ready();
 endtask
 
 task automatic run_errors();
