@@ -121,3 +121,48 @@ R1 to R8 come from the first review of the plan, C1 to C6 from a second one.
        earlier gets no record, counts in ``MEAS_SKIPPED`` and sets
        ``MEAS_OVERRUN``; every header carries the tic count and history row.
      - testbench run ``stream``
+
+Later changes to the architecture
+---------------------------------
+
+The findings below came from runs of the first layout and of the testbench,
+and changed the plan; each was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R9
+     - The global route of the plan's floorplan overflowed by about 100,000
+       tracks. Nine separate memory ports put 1,152 data nets through the
+       mouths of the facing-pair channels and the corridor, and the east
+       column, flush with the core's east edge, sent every one of its nets
+       into the corridor. A read register placed off its channel missed
+       setup by 11.6 ns at global route.
+     - serious
+     - The nine memories form five banks; the two memories of a bank face each
+       other across one channel, hold different baselines and share one set
+       of pin registers and one read register, which takes the data nets
+       from 1,152 to 640. The east column stands back from the core's east
+       edge by the corridor's width, so its channels open at both ends, and
+       each bank's registers are held in its channel.
+     - global route and routed runs in ``runs/``; floorplan check
+   * - R10
+     - A dump left pending when a channel was disabled showed for one cycle
+       when the channel was started again, and the loop engine wrote the old
+       satellite's rates into the new one.
+     - serious
+     - The channel hides its pending flag in the start cycle.
+     - testbench run ``channels``
+   * - R11
+     - With shared bank ports a tic write takes up to six cycles, so a second
+       tic inside that window would write no row.
+     - minor
+     - Tic rising edges must be at least 10 ``clk_core`` cycles apart (the
+       receiver's tics are 1 ms apart).
+     - testbench run ``history``
