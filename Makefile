@@ -8,12 +8,12 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/pordenone_bb.sdc
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 export BUILD_DIR := $(BUILD)
 export TOP SDC THREADS RTL_FILES
 
-.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final ci-flow eqcheck early \
+.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final ci ci-flow eqcheck early \
     check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(BUILD)/synth.v
@@ -101,5 +101,12 @@ check-floorplan-fault: $(BUILD)/global_place.odb
 
 ci-flow: global_place eqcheck early check-floorplan check-floorplan-fault
 
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+	$(MAKE) ci-flow
+
 clean:
 	rm -rf $(BUILD) $(SCRATCH)/eqcheck $(SCRATCH)/early
+
+include scripts/checks.mk

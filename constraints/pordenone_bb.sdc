@@ -89,8 +89,8 @@ set_output_delay {*}$core_arrival -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
 
 # clock domain crossings
-# in shift both clocks come in phase from the tester, and the chain that changes domain is timed
-# through its lockup latch, so the crossings are bounded in func alone.
+# in shift both clocks come in phase from the tester, and the one chain that passes from clk_core to
+# hclk is timed through its lockup latch, so the crossings are bounded in func alone.
 if {$timing_mode ne "shift"} {
     # hclk and clk_core are asynchronous and meet only at the bridge's synchronizers and qualified buses,
     # so each way is bounded to one core period and has no hold check.
@@ -98,6 +98,10 @@ if {$timing_mode ne "shift"} {
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+} else {
+    # no chain passes from hclk into a clk_core register, so in shift that way carries functional data
+    # alone, which no scan flop captures while scan_en is high. Its hold check is dropped there.
+    set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock clk_core]
 }
 
 # on-chip variation

@@ -26,14 +26,28 @@ detailed_placement
 
 # memories off the clock
 # the tree builder gives macros a tree of their own, which reached the memories about 1 ns ahead of
-# their registers. Their clock pins are left out of the build, and each memory then gets a leaf buffer
-# of its own beside its clock pin, driven from the parent of the nearest leaf of its gate's tree.
+# their registers. Their clock pins are left out of the build, and each memory then gets a buffer of
+# its own beside its clock pin, driven from the nearest leaf of its gate's tree. Fed from the parent
+# of a leaf, beside it, a memory came 0.7 ns ahead of the bank registers, which sit behind gates of
+# their own.
 set memory_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm A_CLK]
     lappend memory_clocks $inst [$clock_pin getNet]
     $clock_pin disconnect
+}
+
+# bank regions off
+# the tree builder keeps its cells out of every region, and it put the leaves of the bank registers
+# south of the memories, 230 um across a memory from their registers. The registers are placed by now,
+# so the regions are dropped before the build and the leaves can stand in the channels.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
 }
 
 # clock trees
@@ -59,7 +73,24 @@ foreach inst $unit_gates {
     puts "clock: [$inst getName] $depth buffers below clk_core"
 }
 
-# memory leaf buffers
+# memory buffers
+# each memory is fed from the leaf of its gate's tree whose registers, one buffer earlier, come nearest
+# the middle of the clk_core register latencies, so that the memories fall inside their spread.
+set clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+set latencies {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} continue
+    lappend latencies [get_property $pin arrival_max_rise]
+}
+set latencies [lsort -real $latencies]
+set target [expr {([lindex $latencies 0] + [lindex $latencies end]) / 2}]
+set buffer_stage 0.15
+puts [format "clock: clk_core registers from %.3f to %.3f ns, memories aimed at %.3f ns" \
+    [lindex $latencies 0] [lindex $latencies end] $target]
+
 set memory_buffer_offset 8.0
 foreach {inst gated_net} $memory_clocks {
     set clock_pin [$inst findITerm A_CLK]
@@ -67,39 +98,40 @@ foreach {inst gated_net} $memory_clocks {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
-    set best_distance 0
+    set best_cost 0
     set frontier [list $gated_net]
     while {[llength $frontier] > 0} {
         set next {}
         foreach net $frontier {
-            set loads 0
-            set buffers {}
-            set driver ""
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                    continue
-                }
-                incr loads
-                if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend buffers [$iterm getInst]
-                }
-            }
-            foreach buffer $buffers {
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+                set buffer [$iterm getInst]
                 set output [[$buffer findITerm X] getNet]
                 lappend next $output
                 set leaf 1
-                foreach iterm [$output getITerms] {
-                    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set loads 0
+                set latency 0.0
+                foreach load [$output getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    set master [[$load getInst] getMaster]
+                    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} {
                         set leaf 0
+                        continue
                     }
+                    set pin [get_pins -of_objects [get_cells [[$load getInst] getName]] -filter "name == [[$load getMTerm] getName]"]
+                    set latency [expr {max($latency, [get_property $pin arrival_max_rise])}]
                 }
-                if {!$leaf || $loads >= $clock_cluster_size || $driver eq ""} continue
-                lassign [$driver getLocation] x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best eq "" || $distance < $best_distance} {
+                if {!$leaf || $loads >= $clock_cluster_size} continue
+                lassign [$buffer getLocation] x y
+                set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+                # a nanosecond away from the aim weighs as much as a millimetre of wire
+                set cost [expr {abs($latency + $buffer_stage - $target) + $distance / 1000.0}]
+                if {$best eq "" || $cost < $best_cost} {
                     set best $buffer
+                    set best_cost $cost
                     set best_distance $distance
+                    set best_latency $latency
                 }
             }
         }
@@ -112,15 +144,15 @@ foreach {inst gated_net} $memory_clocks {
     set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$name]
     set memory_net [odb::dbNet_create $block clknet_memory_$name]
     $memory_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect [[$best findITerm X] getNet]
     [$buffer findITerm X] connect $memory_net
     $clock_pin connect $memory_net
     set macro_box [$inst getBBox]
     set side [expr {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 1 : -1}]
     $buffer setLocation $pin_x [expr {$pin_y + $side * round($memory_buffer_offset * $dbu)}]
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %s on a leaf buffer beside its pin, fed from %s, whose driver is %.0f um away" \
-        [$inst getName] [[[$best findITerm A] getNet] getName] [expr {double($best_distance) / $dbu}]]
+    puts [format "clock: %s fed from the leaf %s, %.0f um away, whose registers see %.3f ns" \
+        [$inst getName] [[[$best findITerm X] getNet] getName] $best_distance $best_latency]
 }
 global_connect
 detailed_placement

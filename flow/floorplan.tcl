@@ -65,39 +65,50 @@ if {[llength $history_rams] != 9 || $filter_ram eq ""} {
 }
 
 # memory block in the north-east
+# the east column stands clear of the core's east edge by at least the corridor, so that its channels
+# can be left at both ends.
 set ram_width [expr {double([[[lindex $history_rams 0] getMaster] getWidth]) / $dbu}]
 set ram_height [expr {double([[[lindex $history_rams 0] getMaster] getHeight]) / $dbu}]
 set filter_height [expr {double([[$filter_ram getMaster] getHeight]) / $dbu}]
-set east_x [expr {$core_x1 - $ram_width}]
+set east_x [expr {$core_x1 - $east_gap_width - $ram_width}]
 set west_x [expr {$east_x - $corridor_width - $ram_width}]
 set block_bottom [expr {$core_y1 - $memory_block_height}]
 set pair_height [expr {2 * $ram_height + $pair_channel}]
 set back_gap [expr {($memory_block_height - 2 * $pair_height - $ram_height) / 2}]
+if {$west_x - $core_x0 < $corridor_width} {
+    error "the west column leaves [format %.1f [expr {$west_x - $core_x0}]] um to the core's west edge"
+}
 
 proc snap {value} {
     expr {round($value / 0.005) * 0.005}
 }
 
-# each column holds two facing pairs, R0 above MX, pins meeting in the channel
-set rows {}
-for {set pair 0} {$pair < 2} {incr pair} {
-    set pair_top [expr {$core_y1 - $pair * ($pair_height + $back_gap)}]
-    lappend rows [list [expr {$pair_top - $ram_height}] R0]
-    lappend rows [list [expr {$pair_top - $pair_height}] MX]
+proc find_memory {name} {
+    foreach inst $::history_rams {
+        if {[string map {\\ {}} [$inst getName]] eq "$name.u_sram.u_macro"} {
+            return $inst
+        }
+    }
+    error "no history memory $name"
 }
-set index 0
-foreach column_x [list $west_x $east_x] {
-    foreach row $rows {
-        lassign $row y orientation
-        place_macro -macro_name [[lindex $history_rams $index] getName] \
-            -location [list [snap $column_x] [snap $y]] -orientation $orientation -exact
-        incr index
+
+# each column holds two banks, R0 above MX, pins meeting in the channel
+set bank_slots {}
+foreach {column_x first_bank} [list $west_x 0 $east_x 2] {
+    for {set slot 0} {$slot < 2} {incr slot} {
+        set pair_top [expr {$core_y1 - $slot * ($pair_height + $back_gap)}]
+        lassign [lindex $memory_banks [expr {$first_bank + $slot}]] upper lower
+        place_macro -macro_name [[find_memory $upper] getName] \
+            -location [list [snap $column_x] [snap [expr {$pair_top - $ram_height}]]] -orientation R0 -exact
+        place_macro -macro_name [[find_memory $lower] getName] \
+            -location [list [snap $column_x] [snap [expr {$pair_top - $pair_height}]]] -orientation MX -exact
+        lappend bank_slots [list $column_x [expr {$pair_top - $ram_height - $pair_channel}] [expr {$pair_top - $ram_height}]]
     }
 }
 
 # under the columns, facing south
 set last_top [expr {$block_bottom + $ram_height}]
-place_macro -macro_name [[lindex $history_rams 8] getName] \
+place_macro -macro_name [[find_memory [lindex $memory_banks 4 0]] getName] \
     -location [list [snap $east_x] [snap $block_bottom]] -orientation R0 -exact
 place_macro -macro_name [$filter_ram getName] \
     -location [list [snap $west_x] [snap [expr {$last_top - $filter_height}]]] -orientation R0 -exact
@@ -108,12 +119,9 @@ foreach inst [concat $history_rams [list $filter_ram]] {
 # halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-proc add_blockage {block dbu x0 y0 x1 y1 {max_density 0}} {
-    set blockage [odb::dbBlockage_create $block \
-        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    if {$max_density > 0} {
-        $blockage setMaxDensity $max_density
-    }
+proc add_blockage {block dbu x0 y0 x1 y1} {
+    odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
 # the gaps between the backs of two memories have no pins to serve and can only be left through
@@ -125,15 +133,124 @@ foreach column_x [list $west_x $east_x] {
     add_blockage $block $dbu $column_x [expr {$last_top}] [expr {$column_x + $ram_width}] $gap_top
 }
 
-# the channels between facing memories hold only their read registers and drivers; a partial blockage
-# keeps the placer from filling them, because their wires can leave only at the corridor end.
-for {set pair 0} {$pair < 2} {incr pair} {
-    set channel_top [expr {$core_y1 - $pair * ($pair_height + $back_gap) - $ram_height}]
-    foreach column_x [list $west_x $east_x] {
-        add_blockage $block $dbu $column_x [expr {$channel_top - $pair_channel}] \
-            [expr {$column_x + $ram_width}] $channel_top $channel_max_density
+# memory pin registers
+# the placer draws the pin and read registers of the history memories out of their channels, towards
+# the scorer, and their wires then run round the memory block. The registers of each bank, with the
+# buffers and multiplexers at its memory pins, are held in its channel, and those of the lone bank in a
+# band of the channel's depth under it.
+set bank_boxes {}
+foreach slot $bank_slots {
+    lassign $slot column_x y0 y1
+    lappend bank_boxes [list $column_x [expr {$y0 + $macro_halo}] [expr {$column_x + $ram_width}] [expr {$y1 - $macro_halo}]]
+}
+lappend bank_boxes [list $east_x [expr {$block_bottom - $pair_channel + $macro_halo}] \
+    [expr {$east_x + $ram_width}] [expr {$block_bottom - $macro_halo}]]
+
+set bank_of_memory [dict create]
+set bank_groups {}
+foreach bank_members $memory_banks box $bank_boxes {
+    set bank [llength $bank_groups]
+    set region [odb::dbRegion_create $block memory_bank_$bank]
+    $region setRegionType SUGGESTED
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    lappend bank_groups [odb::dbGroup_create $region memory_bank_$bank]
+    foreach name $bank_members {
+        dict set bank_of_memory [find_memory $name] $bank
     }
 }
+
+# the registers are found by their wiring, with the buffers and read multiplexers between them and the
+# memory pins.
+proc is_register {inst} {
+    string match sg13g2_*df* [[$inst getMaster] getName]
+}
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+set bank_cells [dict create]
+dict for {memory bank} $bank_of_memory {
+    foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set frontier [list $net]
+        for {set level 0} {$level < 3 && [llength $frontier] > 0} {incr level} {
+            set next {}
+            foreach net $frontier {
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    if {[$iterm isInputSignal]} {
+                        if {![$other isOutputSignal]} continue
+                        if {[is_register $inst]} {
+                            dict set bank_cells $inst $bank
+                        } elseif {[is_buffer $inst]} {
+                            dict set bank_cells $inst $bank
+                            lappend next [[$inst findITerm A] getNet]
+                        }
+                    } else {
+                        if {![$other isInputSignal] || [[$inst getMaster] isBlock]} continue
+                        dict set bank_cells $inst $bank
+                        if {[is_register $inst]} continue
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+}
+
+# registers that select among the read data, such as the bank's last-read member, join their
+# multiplexers.
+dict for {inst bank} $bank_cells {
+    if {[is_register $inst] || [is_buffer $inst]} continue
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set net [$input getNet]
+        set path {}
+        for {set level 0} {$level < 4} {incr level} {
+            set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
+            if {$driver eq "" || [dict exists $bank_cells $driver]} break
+            lappend path $driver
+            if {[is_register $driver]} {
+                foreach cell $path {
+                    dict set bank_cells $cell $bank
+                }
+                break
+            }
+            if {![is_buffer $driver]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+
+# clock gates whose registers all belong to one bank stand in that bank's channel too, so that the
+# clock enters each channel on few nets.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set banks {}
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+            set load_inst [$load getInst]
+            lappend banks [expr {[dict exists $bank_cells $load_inst] ? [dict get $bank_cells $load_inst] : "none"}]
+        }
+    }
+    set banks [lsort -unique $banks]
+    if {[llength $banks] == 1 && $banks ne "none"} {
+        dict set bank_cells $inst $banks
+    }
+}
+dict for {inst bank} $bank_cells {
+    [lindex $bank_groups $bank] addInst $inst
+}
+puts "floorplan: [dict size $bank_cells] registers, drivers and clock gates held in the bank channels"
 
 # pins
 set core_middle [expr {($core_x0 + $core_x1) / 2}]

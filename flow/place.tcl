@@ -2,6 +2,11 @@ source flow/settings.tcl
 set start_stage global_place
 source flow/setup.tcl
 
+# port buffers
+# every port gets a buffer of its own, so that no port meets logic directly (sign-off's electrical
+# check found 32 that did, the bus inputs and read data among them).
+buffer_ports
+
 # the scan enable and other wide nets get their buffer trees here
 estimate_parasitics -placement
 repair_design

@@ -19,8 +19,12 @@ foreach inst [$block getInsts] {
     if {![dict exists $pins Q]} {
         dict set pins Q [odb::dbNet_create $block ${name}_scan_q]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block [$db findMaster [dict get $twin_of $master_name]] $name]
+    if {$group ne "NULL"} {
+        $group addInst $twin
+    }
     dict for {pin net} $pins {
         [$twin findITerm $pin] connect $net
     }

@@ -34,9 +34,18 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set memory_block_height 780.0
 set corridor_width 170.0
+set east_gap_width 170.0
 set pair_channel 80.0
 set macro_halo 4.0
-set channel_max_density 40
+
+# history banks, upper memory first
+set memory_banks {
+    {u_history.h[0].s[0] u_history.h[1].s[0]}
+    {u_history.h[2].s[0] u_history.h[0].s[1]}
+    {u_history.h[1].s[1] u_history.h[2].s[1]}
+    {u_history.h[0].s[2] u_history.h[1].s[2]}
+    {u_history.h[2].s[2]}
+}
 
 # pins
 set pin_layer_horizontal Metal3

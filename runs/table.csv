@@ -7,3 +7,24 @@ cts,clock tree and repair,0.000,0.000,0.100,,,2642363,estimated wires; slow inse
 global_route,global route (gate),-11.576,-247.271,-0.388,109810,not routed,,stopped at the gate; 10% of the die over detailed-route capacity
 global_route_wide_corridor,global route,,,,75953,not routed,,corridor 250 um; overflow from the congestion report
 global_route_pin_registers,global route (gate),-4.177,-1601.541,-1.658,86972,not routed,,memory pin registers held in their channels; slow insertion 3.26 ns
+synth_8_channels,synthesis,,,,,,2000680,N=8 before the history banks; 54998 logic cells and 12991 registers
+synth_banks,synthesis,,,,,,1981138,N=8 with five history banks; 55125 logic cells and 12503 registers
+east_gap_banks,global route (gate),0.450,0.000,0.090,9843,not routed,2333066,east column 170 um from the east edge; bank registers not held (group lost in the scan swap)
+bank_registers_held,global route (gate),-3.555,-65.437,-0.319,32266,not routed,2333977,bank registers held and their drivers free; overflow of the first pass
+bank_cells_held,global route (gate),-0.207,-0.713,-1.117,22843,not routed,2333955,registers drivers and bank gates held; tree leaves outside the channels; overflow of the first pass
+regions_off_at_tree,global route (gate),-0.205,-0.750,0.100,7150,not routed,2330702,bank regions dropped before the clock tree
+regions_off_routed,detailed route,0.222,0.000,0.045,7150,0,2351344,same layout routed with the overflow gate lifted; extracted wires
+cuts_0.5_0.4_0.1,global route,0.305,0.000,0.092,4004,not routed,,capacity cuts on Metal2 and Metal3 and Metal4-5
+cuts_0.3_0.3_0.05,global route,0.335,0.000,0.100,1457,not routed,,capacity cuts on Metal2 and Metal3 and Metal4-5
+density_0.55,global route,-2.854,-9.115,0.067,4619,not routed,,placement density 0.55
+corridor_thinned,global route,0.453,0.000,0.096,7012,not routed,,lower corridor held to 30% of cells; emptied at legalization
+corridor_200,detailed route,0.308,0.000,0.045,6827,0,2360119,corridor and east gap 200 um; routed with the overflow gate lifted
+corridor_200_cuts_0.3,global route,0.563,0.000,0.100,877,not routed,,corridor 200 um with cuts 0.3 0.3 0.05
+corridor_200_cuts_0.2,global route,0.338,0.000,0.100,367,not routed,,corridor 200 um with cuts 0.2 0.25 0
+corridor_230_cuts_0.5,global route,0.278,0.000,0.100,3133,not routed,,corridor 230 um with cuts 0.5 0.4 0.1
+corridor_230_cuts_0.3,global route,0.387,0.000,0.100,1346,not routed,,corridor 230 um with cuts 0.3 0.3 0.05
+first_route,detailed route and GDS,-0.025,-0.031,0.043,4221,0,2384856,cuts 0.5 0.4 0.1; memories fed beside the leaves (0.72 ns skew at slow on estimated wires)
+second_route,detailed route and GDS,0.314,0.000,0.044,4148,0,2384432,memory buffers fed from the nearest leaf
+third_route,detailed route and GDS,0.127,0.000,0.062,3498,0,2359212,port buffers; sign-off setup -0.300 in func and -4.863 at scan_out[7] in shift from a wrong shift bound
+fourth_route,detailed route and GDS,0.189,0.000,0.062,3577,0,2361931,memory buffers by latency; sign-off slack passed in both modes; 2 pins over slew and 1 over capacitance
+fifth_route,detailed route and GDS,0.582,0.000,0.062,3577,0,2361957,repair on routed wires; sign-off slack electrical and clocks passed (setup +0.190 and hold +0.085 ns)

@@ -77,8 +77,13 @@ if {[llength $history] != 9 || [llength $filter] != 1} {
     fail "[llength $history] history and [llength $filter] filter-state memories"
 }
 set ram_width [um [[[lindex $history 0] getMaster] getWidth]]
-set east_x [expr {$core_x1 - $ram_width}]
+set east_x [expr {$core_x1 - $east_gap_width - $ram_width}]
 set west_x [expr {$east_x - $corridor_width - $ram_width}]
+if {$east_gap_width < $corridor_width || $west_x - $core_x0 < $corridor_width} {
+    fail [format "a channel end faces a gap under the corridor's %.0f um: %.1f um east, %.1f um west" \
+        $corridor_width $east_gap_width [expr {$west_x - $core_x0}]]
+}
+set bank_index 0
 foreach column [list $west_x $east_x] {
     set stack {}
     foreach inst [concat $history $filter] {
@@ -91,6 +96,7 @@ foreach column [list $west_x $east_x] {
     if {$faces ne {R0 MX R0 MX R0}} {
         fail "column at x [format %.2f $column] has orientations $faces, not R0 MX R0 MX R0"
     }
+    if {[llength $stack] == 0} continue
     if {abs([lindex $stack 0 0] - $core_y1) > 0.01} {
         fail "column at x [format %.2f $column] does not start at the core's north edge"
     }
@@ -98,12 +104,24 @@ foreach column [list $west_x $east_x] {
     if {$core_y1 - $bottom > $memory_block_height + 0.01} {
         fail "column at x [format %.2f $column] reaches below the top $memory_block_height um"
     }
-    for {set pair 0} {$pair < 2} {incr pair} {
-        set upper [[lindex $stack [expr {2 * $pair}] 2] getBBox]
-        set lower [[lindex $stack [expr {2 * $pair + 1}] 2] getBBox]
-        if {abs([um [$upper yMin]] - [um [$lower yMax]] - $pair_channel) > 0.01} {
+    for {set pair 0} {$pair < 2 && 2 * $pair + 1 < [llength $stack]} {incr pair} {
+        set upper [lindex $stack [expr {2 * $pair}] 2]
+        set lower [lindex $stack [expr {2 * $pair + 1}] 2]
+        if {abs([um [[$upper getBBox] yMin]] - [um [[$lower getBBox] yMax]] - $pair_channel) > 0.01} {
             fail "channel of pair $pair at x [format %.2f $column] is not $pair_channel um"
         }
+        set members [lmap inst [list $upper $lower] {string map {\\ {} .u_sram.u_macro {}} [$inst getName]}]
+        if {[join $members] ne [join [lindex $memory_banks $bank_index]]} {
+            fail "pair $pair at x [format %.2f $column] holds [join $members], not bank $bank_index"
+        }
+        incr bank_index
+    }
+}
+set lone [lindex $memory_banks 4 0]
+foreach inst $history {
+    if {[string map {\\ {} .u_sram.u_macro {}} [$inst getName]] ne $lone} continue
+    if {abs([um [[$inst getBBox] xMin]] - $east_x) > 0.01} {
+        fail "$lone is not under the east column"
     }
 }
 if {[llength $filter] == 1 && abs([um [[[lindex $filter 0] getBBox] xMin]] - $west_x) > 0.01} {
@@ -122,13 +140,34 @@ foreach inst $macros {
         }
     }
 }
-set partial 0
 set hard 0
 foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr partial } else { incr hard }
+    if {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] == 100} { incr hard }
 }
-if {$partial < 4 || $hard < 4} {
-    fail "$partial channel and $hard gap blockages, expected 4 of each"
+if {$hard < 4} {
+    fail "$hard gap blockages, expected 4"
+}
+
+# bank cells in their channels
+set banks 0
+foreach group [$block getGroups] {
+    if {![string match memory_bank_* [$group getName]]} continue
+    incr banks
+    set region [$group getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    set members [$group getInsts]
+    set outside 0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { incr outside }
+    }
+    puts "[$group getName]: [llength $members] cells, $outside outside the channel"
+    if {[llength $members] == 0 || $outside > 0} {
+        fail "[$group getName] has $outside of [llength $members] cells outside its channel"
+    }
+}
+if {$banks != [llength $memory_banks]} {
+    fail "$banks bank channels hold cells, expected [llength $memory_banks]"
 }
 
 # pins
