@@ -13,7 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS
 export BUILD_DIR := $(BUILD)
 export TOP SDC THREADS RTL_FILES
 
-.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final ci ci-flow eqcheck early \
+.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final ci ci-flow signoff eqcheck early \
     check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(BUILD)/synth.v
@@ -102,9 +102,14 @@ check-floorplan-fault: $(BUILD)/global_place.odb
 ci-flow: global_place eqcheck early check-floorplan check-floorplan-fault
 
 ci:
-	python3 -m pytest -q model
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) ci-flow
+
+# every level from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: final
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)/eqcheck $(SCRATCH)/early

@@ -36,7 +36,8 @@ if {$parasitics_dir ne "" && $spef ne ""} {
     read_spef $spef
     set parasitics "sign-off"
 } elseif {[llength $routed_nets] > 0} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+    source tools/hooks/extract.tcl
+    extract_routed $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     set parasitics extracted
 } else {
     estimate_parasitics -placement
