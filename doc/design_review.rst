@@ -36,8 +36,9 @@ R1 to R8 come from the first review of the plan, C1 to C6 from a second one.
      - The east column of SRAMs has no routing escape (296 tracks against 290
        to 800 nets).
      - serious
-     - Both columns open onto a 170 um central corridor; the east column is
-       flush with the core's east edge.
+     - Both columns open onto a 170 um central corridor. The east column was
+       first flush with the core's east edge; R9 set it back by the
+       corridor's width.
      - global route of the first floorplan, congestion map in ``runs/``
    * - R4
      - A core reset during a transfer holds ``hreadyout`` low; a short AHB reset
