@@ -107,11 +107,14 @@ ci:
 	$(MAKE) ci-flow
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: final
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) checks
+signoff: final eco
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP); base=$$?; \
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco; eco=$$?; \
+	$(MAKE) checks; checks=$$?; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$checks -eq 0 ]
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)/eqcheck $(SCRATCH)/early
 
 include scripts/checks.mk
+include eco/eco.mk

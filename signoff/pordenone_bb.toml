@@ -28,6 +28,11 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so the slave reads only htrans[1]"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_core to hclk"

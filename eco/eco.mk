@@ -1,0 +1,24 @@
+ECO_BUILD := build/pordenone_bb_eco
+ECO_BASE ?= $(BUILD)
+ECO_THREADS ?= 4
+ECO_SDC := constraints/pordenone_bb_eco.sdc
+
+.PHONY: eco eco-eqcheck eco-signoff-timing
+
+eco: $(ECO_BUILD)/$(TOP).gds
+
+$(ECO_BUILD)/eco.odb: $(ECO_BASE)/route.odb eco/pin_move.tcl $(ECO_SDC) $(SDC) flow/settings.tcl
+	@mkdir -p $(ECO_BUILD)
+	BUILD_DIR=$(ECO_BASE) ECO_DIR=$(ECO_BUILD) THREADS=$(ECO_THREADS) $(RUN_LAYOUT) eco/pin_move.tcl \
+	    > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+
+$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/eco.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/eco.def -rd gds_file=$@ > $(ECO_BUILD)/gds.log 2>&1 || \
+	    { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+
+eco-eqcheck: $(ECO_BUILD)/eco.odb
+	BUILD_DIR=$(ECO_BASE) THREADS=$(ECO_THREADS) $(PROVE_EQUAL) $(ECO_BUILD)/eco.v $(ECO_BUILD)/eqcheck
+
+eco-signoff-timing: eco
+	signoff run signoff/$(TOP)_eco.toml -D base=$(ECO_BASE) --only slack,electrical,clocks,frozen,goals \
+	    --out $(ECO_BUILD)/signoff_timing

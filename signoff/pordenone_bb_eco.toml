@@ -1,0 +1,100 @@
+include = "signoff/pordenone_bb.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+base = "build/pordenone_bb"
+
+[files]
+synth = "$base/synth.v"
+def = "build/pordenone_bb_eco/eco.def"
+gds = "build/pordenone_bb_eco/pordenone_bb.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pordenone_bb_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pordenone_bb_eco.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so the slave reads only htrans[1]"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to hclk"
+
+[frozen]
+start = "$base/route.def"
+keep = ["clock_tree", "outline", "logic", "pins"]
+except = ["sample_data*", "sample_valid"]
+reason = "the sample pins move to the middle of the south edge in this revision"
+
+# revision budgets
+[[timing.port]]
+name = ["sample_data*", "sample_valid"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["meas_data*", "meas_valid", "meas_last"]
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+
+# hresetn, released synchronously to hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 6.75]
+
+# budgets that the SDC also gives outside the modes of the specification's entries
+[[timing.port]]
+name = ["meas_ready", "tic"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 400
