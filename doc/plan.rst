@@ -2,7 +2,7 @@ Pordenone-BB plan
 =================
 
 Pordenone-BB is the four-antenna coherent attitude baseband of a
-single-frequency GPS L1 heading receiver. Ten tracking channels share one code
+single-frequency GPS L1 heading receiver. Eight tracking channels share one code
 and carrier replica per satellite across four antennas, three of which carry a
 phase offset against the reference antenna. A loop engine closes the code,
 carrier and differential loops at every code epoch. At each epoch strobe
@@ -63,8 +63,8 @@ the mixers are registered and aligned to the same sample, and the NCO phase
 and accumulator updates are one-cycle loops.
 
 The loop engine retires a dump in at most 64 cycles. Dumps of one channel are
-at least 2,046 cycles apart (two sample sets per chip at least), so ten
-channels need at most 640 of every 2,046 cycles and the engine is idle most of
+at least 2,046 cycles apart (two sample sets per chip at least), so eight
+channels need at most 512 of every 2,046 cycles and the engine is idle most of
 the time.
 
 The scorer reads address ``t/3`` of the three memories of baseline ``t mod 3``
@@ -74,6 +74,18 @@ the two memories of a bank hold different baselines, so the scorer never reads
 a bank twice in one cycle. Tic writes and AHB reads take the bank cycles that
 the scorer leaves free, so a candidate is never stalled and takes exactly 768
 cycles. The banks halve the data nets that leave the memory block.
+
+Size
+----
+
+The channel count is set from 8 to 12 to come nearest the planned 31,000
+cells. Synthesis with clock gating gave 55,035 logic cells at 8 channels,
+65,162 at 10 and 78,135 at 12, so the count is 8 and the corrected planned
+size is 55,000 cells. A channel is about 5,200 cells (twelve 24-bit
+accumulators and twelve dump registers are 576 of its 1,100 flops), the loop
+engine with its gather about 13,000 (the gather alone brings some 4,200 input
+bits down to 64), the scorer about 6,700, the stream with its tic snapshot
+about 2,700 and the history about 2,600.
 
 Clocks, resets and modes
 ------------------------
@@ -386,3 +398,11 @@ every corner), idle against full-load standard-cell power from the routed
 netlist (at most 15%), utilization, and the floorplan and scan targets. The
 block is one flat level, so there is no flat-timing script across a
 hierarchy.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fb073d5. The testbench then met the sign-off
+command's coverage bars (90% of lines and of branches) and its mutant bars.
+From that commit on, an RTL change needs a reason from a report, a review or
+a failing test.

@@ -98,3 +98,31 @@ output_ns = [0.0, 3.0]
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved"
 max = 400
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the asynchronous core reset is released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_req", "u_regs.bridge_ack"]
+reason = "the bridge's request and acknowledge, each through a sync_2ff"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ahb.bridge_wdata"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 7 drives scan_out[7], which carries data only in shift mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata"]
+reason = "held while the request is high, and taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_rdata", "u_regs.bridge_error"]
+reason = "held while the acknowledge is high, and taken only after the synchronized acknowledge rises"
