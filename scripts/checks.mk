@@ -21,7 +21,7 @@ MAX_INSERTION_NS := 3.0
 MAX_SKEW_NS := 0.6
 
 .PHONY: checks check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
-    check-faults check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+    check-faults check-idle-power-fault check-idle-power-simulated check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
 checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-targets
 
@@ -77,10 +77,24 @@ check-clock-tree:
 	@cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$(CLOCK_TREE_NAME)/$(corner).txt) >> $(CHECKS)/$(CLOCK_TREE_NAME).txt 2>/dev/null; \
 	grep -q "^PASS" $(CHECKS)/$(CLOCK_TREE_NAME).txt
 
-# idle against full-load standard-cell power
-check-idle-power: $(CHECKS)/cells/stdcell_models.v
+# idle against full-load standard-cell power, from the sign-off command's power of each run
+IDLE_LIMIT_PERCENT := 15
+
+$(CHECKS)/power_%/power/instances.tsv: $(CHECK_STAGES)/route.def
+	@mkdir -p $(CHECKS)
+	signoff run signoff/$(TOP).toml -D workload=$* --only power --out $(CHECKS)/power_$* > $(CHECKS)/power_$*.log 2>&1
+
+check-idle-power: $(CHECKS)/power_idle/power/instances.tsv $(CHECKS)/power_workload/power/instances.tsv
+	@scripts/power_ratio.py $^ $(IDLE_LIMIT_PERCENT) $(CHECKS)/idle_power.txt
+
+# the same ratio must fail when the idle table is the workload's
+check-idle-power-fault: $(CHECKS)/power_workload/power/instances.tsv
+	@! scripts/power_ratio.py $< $< $(IDLE_LIMIT_PERCENT) $(CHECKS)/idle_power_fault.txt
+
+# idle power from the project's own netlist simulation
+check-idle-power-simulated: $(CHECKS)/cells/stdcell_models.v
 	@RUN_LAYOUT="$(RUN_LAYOUT)" scripts/idle_power.sh $(CHECK_STAGES) $(CHECK_STAGE) $(CHECKS)/idle_power \
-	    $(CHECKS)/idle_power.txt $(CHECK_PARASITICS)
+	    $(CHECKS)/idle_power_simulated.txt $(CHECK_PARASITICS)
 
 # utilization and clock gating
 TARGETS_NAME ?= targets
@@ -114,4 +128,4 @@ check-clock-tree-fault:
 check-targets-fault:
 	@! CHECK_CHANGE=tests/faults/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
 
-check-faults: check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+check-faults: check-idle-power-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault

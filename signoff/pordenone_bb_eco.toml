@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
@@ -126,3 +126,7 @@ reason = "held while the request is high, and taken only after the synchronized 
 scheme = "qualified"
 from = ["u_regs.bridge_rdata", "u_regs.bridge_error"]
 reason = "held while the acknowledge is high, and taken only after the synchronized acknowledge rises"
+
+[[retimed]]
+registers = ["u_loop.sign_q", "u_loop.swap_q"]
+reason = "unpacked register arrays whose ranges do not start at 0, which synthesis names by other indexes; the project's equivalence job proves them bit for bit"
