@@ -206,9 +206,9 @@ Port budgets
      - 6.75 ns
 
 Budgets count from the mean clock arrival at the registers. Every functional
-output comes straight from a register and every input goes into a register at
-the pin, except ``meas_ready``, which selects between the output and skid
-registers of the stream. At the slow corner a register's clock-to-output is
+output comes from a register through one port buffer, and every input goes
+through one port buffer into a register at the pin, except ``meas_ready``,
+which selects between the output and skid registers of the stream. At the slow corner a register's clock-to-output is
 about 0.45 ns, so the stream outputs have 7.5 - 4.0 - 0.2 (uncertainty)
 - 0.45 = 2.85 ns for wire and buffers in the ECO revision. The sample inputs
 have 7.5 - 3.9 - 0.2 = 3.4 ns to reach the capture registers, which allows
@@ -330,10 +330,19 @@ west column's channels open onto the channel tiles west of it.
 The middle 200 um of the south edge stays free in the base revision for the
 ECO revision's sample pins.
 
-Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5 and
-TopMetal1 straps, Metal5 straps across every SRAM's Metal4 supply pins, and
-block supply pins on TopMetal1. TopMetal2 is left to the top. Static IR drop
-must be at most 3% per rail, fed at the TopMetal1 pins.
+Signals route on Metal1 to Metal5. The grid has Metal1 followpins joined
+straight to TopMetal1 straps, Metal5 straps across every SRAM's Metal4 supply
+pins, and block supply pins on TopMetal1. Metal5 straps over the standard
+cells would run parallel to the Metal1 rails and leave rails unfed, so Metal5
+carries supply only over the memories. TopMetal2 is left to the top. Static IR
+drop must be at most 3% per rail, fed at the TopMetal1 pins. The TopMetal1
+straps are 6 um wide at a 60 um pitch: at 100 mW (83 mA at 1.2 V) a strap
+carries under 2 mA and drops about 1.5 mV, and the sign-off run measured
+0.04% on VDD and 0.02% on VSS, which leaves nearly all of the 3% to the top.
+
+The placer keeps the sample capture registers near the west pins rather than
+at (550, 150) um. The ECO revision's sample nets are therefore 1.5 to 1.8 mm
+long, and still meet the 3.9 ns budget with 1.25 ns to spare.
 
 ECO provisions
 --------------
