@@ -82,7 +82,16 @@ Runs of the mended checks
            fail registers: 24 of 12697 registers' next states differ from the RTL: u_loop.swap_q[2], ...
 
 The last line is from before ``swap_q`` joined ``sign_q`` under
-``[[retimed]]``; the rtl check is run again after it (``runs/table.csv``).
+``[[retimed]]``. Run again after it::
+
+   signoff run signoff/pordenone_bb.toml --only rtl
+   PASS  rtl          7 of 7 items passed, 692 s
+
+The project's own checks on the same routed layout::
+
+   PASS clock_tree: insertion 2.445 ns (limit 3.0), skew 0.293 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   PASS idle_power: 2.98% of full load (idle 2.052 mW, workload 68.789 mW, limit 15%)
 
 Figures
 -------

@@ -28,3 +28,4 @@ second_route,detailed route and GDS,0.314,0.000,0.044,4148,0,2384432,memory buff
 third_route,detailed route and GDS,0.127,0.000,0.062,3498,0,2359212,port buffers; sign-off setup -0.300 in func and -4.863 at scan_out[7] in shift from a wrong shift bound
 fourth_route,detailed route and GDS,0.189,0.000,0.062,3577,0,2361931,memory buffers by latency; sign-off slack passed in both modes; 2 pins over slew and 1 over capacitance
 fifth_route,detailed route and GDS,0.582,0.000,0.062,3577,0,2361957,repair on routed wires; sign-off slack electrical and clocks passed (setup +0.190 and hold +0.085 ns)
+signoff_first,whole sign-off (drc running),0.190,0.000,0.085,3577,0,2361957,routed base; structure crossings equiv rtl failed and were mended (runs/signoff.rst); lvs ir routing antenna power pass
