@@ -13,7 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS
 export BUILD_DIR := $(BUILD)
 export TOP SDC THREADS RTL_FILES
 
-.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final ci ci-flow signoff eqcheck early \
+.PHONY: synth floorplan global_place place cts route gds picture congestion-picture final views ci ci-flow signoff eqcheck early \
     check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(BUILD)/synth.v
@@ -24,7 +24,14 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 gds: $(BUILD)/$(TOP).gds
 picture: $(BUILD)/place.png $(BUILD)/route.png congestion-picture
-final: gds picture
+final: gds picture views
+
+# hand-off views of the routed block: LEF, Liberty and SPEF at each corner, netlist
+views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/route.odb flow/views.tcl flow/settings.tcl $(SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
 # rewritten only when that hash differs.

@@ -35,7 +35,10 @@ set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports test_mode]
 set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the block's timing views leave the port driver out, because the top drives the ports with its own cells
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
