@@ -5,9 +5,17 @@ The first whole run of the sign-off command (``signoff run
 signoff/pordenone_bb.toml``) read the routed base layout of commit b44aef6:
 eight channels, the history banks, the east gap, routed with no violation.
 It ran from 20:01 with ``patience = 4``. The function, logic, timing and
-layout groups and LVS finished; the kit's DRC deck with its extra rules was
-still running when this record was written (the extra rule sets take about 15
-minutes each on this die), so the run's verdict line is not in this record.
+layout groups and LVS finished. Of the kit's DRC deck, the main rules (front
+end, back end and wells) and five of the six extra rule sets finished with no
+marker; the sixth extra set, which runs on one core, was still running after
+75 minutes when this record was written, so the run's DRC item and verdict
+line are not in this record.
+
+.. code-block:: text
+
+   drc/front.lyrdb, drc/back.lyrdb, drc/wells.lyrdb: 0 items
+   extra1 to extra5: Number of DRC errors for maximum rule set: 0
+   extra0: running since 20:20
 
 .. code-block:: text
 
