@@ -7,12 +7,19 @@ ECO_SDC := constraints/pordenone_bb_eco.sdc
 
 eco: $(ECO_BUILD)/$(TOP).gds
 
-$(ECO_BUILD)/eco.odb: $(ECO_BASE)/route.odb eco/pin_move.tcl $(ECO_SDC) $(SDC) flow/settings.tcl
+# like the base stages, the ECO reruns when the content of its inputs changes
+$(ECO_BUILD)/eco.stamp: $(ECO_BASE)/route.odb FORCE
+	$(call stamp,$(ECO_BASE),$(ECO_BASE)/route.odb eco/pin_move.tcl $(ECO_SDC) $(FLOW_COMMON))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
 	@mkdir -p $(ECO_BUILD)
 	BUILD_DIR=$(ECO_BASE) ECO_DIR=$(ECO_BUILD) THREADS=$(ECO_THREADS) $(RUN_LAYOUT) eco/pin_move.tcl \
 	    > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 
-$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/eco.odb flow/gds.py
+$(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/eco.odb FORCE
+	$(call stamp,,$(ECO_BUILD)/eco.def flow/gds.py)
+
+$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/gds.stamp
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/eco.def -rd gds_file=$@ > $(ECO_BUILD)/gds.log 2>&1 || \
 	    { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 
