@@ -199,6 +199,7 @@ task automatic run_scorer();
   scores_t late [3];
   logic [31:0] data;
   logic [31:0] ninth_memory [12][2];
+  logic [31:0] idle_cycles [2];
   int rises;
 
   watchdog_cycles = 150000;
@@ -240,13 +241,25 @@ task automatic run_scorer();
   ahb_poll(ADDR_SCORER_STATUS, 32'h4, data, 3000);
   read_scores(expected[0], "first candidate");
 
-  // a candidate after the scorer has idled
-  core_wait(3000);
-  randomize_predicted(10);
-  expected[0] = compute_scores(expected_row);
-  ahb_write(ADDR_SCORER_CONTROL, 32'h1);
-  ahb_poll(ADDR_SCORER_STATUS, 32'h4, data, 3000);
-  read_scores(expected[0], "candidate after idle");
+  // candidates after long and short idle stretches
+  for (int k = 0; k < 2; k++) begin
+    core_wait((k == 0) ? 3000 : 300);
+    randomize_predicted(10);
+    expected[0] = compute_scores(expected_row);
+    ahb_write(ADDR_SCORER_CONTROL, 32'h1);
+    ahb_poll(ADDR_SCORER_STATUS, 32'h4, data, 3000);
+    read_scores(expected[0], "candidate after idle");
+    ahb_read(ADDR_CANDIDATE_CYCLES, idle_cycles[k]);
+  end
+
+  // the scorer clock is gated while idle, so only the completion, one SCORE[11] read, ten
+  // PREDICTED writes, the start and the candidate itself count, whatever the idle time
+  if (idle_cycles[0] != idle_cycles[1])
+    fail($sformatf("CANDIDATE_CYCLES %0d after 3000 idle cycles and %0d after 300", idle_cycles[0],
+                   idle_cycles[1]));
+  if (idle_cycles[0] < CANDIDATE_CYCLES + 13 || idle_cycles[0] > CANDIDATE_CYCLES + 13 + 16)
+    fail($sformatf("CANDIDATE_CYCLES %0d for a candidate after idle, expected %0d plus its fill",
+                   idle_cycles[0], CANDIDATE_CYCLES + 13));
 
   // back to back, with software reading each candidate while the next one runs
   ahb_write(ADDR_IRQ_STATUS, 32'hF);
@@ -299,7 +312,7 @@ task automatic run_scorer();
   read_scores(late[1], "late reader, held candidate");
   ahb_poll(ADDR_SCORER_STATUS, 32'h4, data, 3000);
   read_scores(late[2], "late reader, third candidate");
-  ahb_expect(ADDR_SCORER_STATUS, 32'h0000_0900, "SCORER_STATUS after nine candidates");
+  ahb_expect(ADDR_SCORER_STATUS, 32'h0000_0A00, "SCORER_STATUS after ten candidates");
 endtask
 
 task automatic run_history();
