@@ -21,7 +21,7 @@ MAX_INSERTION_NS := 3.0
 MAX_SKEW_NS := 0.6
 
 .PHONY: checks check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
-    check-faults check-idle-power-fault check-idle-power-simulated check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+    check-faults check-idle-power-fault check-idle-power-simulated check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
 checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-targets
 
@@ -92,9 +92,18 @@ check-idle-power-fault: $(CHECKS)/power_workload/power/instances.tsv
 	@! scripts/power_ratio.py $< $< $(IDLE_LIMIT_PERCENT) $(CHECKS)/idle_power_fault.txt
 
 # idle power from the project's own netlist simulation
+IDLE_SIMULATED_NAME ?= idle_power_simulated
+IDLE_SIMULATED_EDIT ?=
+
 check-idle-power-simulated: $(CHECKS)/cells/stdcell_models.v
-	@RUN_LAYOUT="$(RUN_LAYOUT)" scripts/idle_power.sh $(CHECK_STAGES) $(CHECK_STAGE) $(CHECKS)/idle_power \
-	    $(CHECKS)/idle_power_simulated.txt $(CHECK_PARASITICS)
+	@RUN_LAYOUT="$(RUN_LAYOUT)" COMPILE_TWO_STATE="$(COMPILE_TWO_STATE)" scripts/idle_power.sh \
+	    $(CHECK_STAGES) $(CHECK_STAGE) $(CHECKS)/$(IDLE_SIMULATED_NAME) $(CHECKS)/$(IDLE_SIMULATED_NAME).txt \
+	    "$(CHECK_PARASITICS)" $(IDLE_SIMULATED_EDIT)
+
+# the simulated ratio must fail with every unit and channel gate held open
+check-idle-power-simulated-fault:
+	@! $(CHECK_MAKE) check-idle-power-simulated IDLE_SIMULATED_NAME=idle_power_simulated_fault \
+	    IDLE_SIMULATED_EDIT=tests/faults/idle_gates_open.awk
 
 # utilization and clock gating
 TARGETS_NAME ?= targets
@@ -128,4 +137,4 @@ check-clock-tree-fault:
 check-targets-fault:
 	@! CHECK_CHANGE=tests/faults/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
 
-check-faults: check-idle-power-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+check-faults: check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault

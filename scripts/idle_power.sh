@@ -1,6 +1,7 @@
 #!/bin/sh
-# usage: scripts/idle_power.sh STAGE_DIR STAGE WORK_DIR RESULT [PARASITICS_DIR]
-# RUN_LAYOUT names the layout shell that runs scripts/cell_power.tcl.
+# usage: scripts/idle_power.sh STAGE_DIR STAGE WORK_DIR RESULT [PARASITICS_DIR] [NETLIST_EDIT.awk]
+# RUN_LAYOUT names the layout shell that runs scripts/cell_power.tcl, COMPILE_TWO_STATE the
+# simulator that builds the netlist model from Verilator's options.
 set -u
 
 stage_dir=$1
@@ -8,6 +9,7 @@ stage=$2
 work=$3
 result=$4
 parasitics=${5:-}
+edit=${6:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 limit_pct=15
 
@@ -20,17 +22,37 @@ verdict() {
 mkdir -p "$work"
 [ -f "$stage_dir/$stage.v" ] && [ -f "$stage_dir/$stage.odb" ] || verdict FAIL "no netlist and database for $stage"
 [ -f build/checks/cells/stdcell_models.v ] || verdict FAIL "no cell models"
-cp "$stage_dir/$stage.v" "$work/netlist.v"
+[ -n "${COMPILE_TWO_STATE:-}" ] && [ -n "${RUN_LAYOUT:-}" ] || verdict FAIL "no simulator or layout shell named"
+if [ -n "$edit" ]; then
+    awk -f "$edit" "$stage_dir/$stage.v" > "$work/netlist.v"
+else
+    cp "$stage_dir/$stage.v" "$work/netlist.v"
+fi
 cp "$stage_dir/$stage.odb" "$work/layout.odb"
 
+# A reset that is already low at time zero gives the two-state flip-flops no edge, so a register
+# behind a closed gate kept its random start value (channel enables that held gates open while
+# idle). An event at time zero applies the reset level there.
+awk '
+    /^module / { declared = 0 }
+    /^ *always @\(posedge CLK, .*\)$/ {
+        if (!declared) {
+            print "  reg power_on = 0;"
+            print "  initial power_on = 1;"
+            declared = 1
+        }
+        sub(/\)$/, ", posedge power_on)")
+    }
+    { print }' build/checks/cells/stdcell_models.v > "$work/cell_models.v"
+
 # testbench on the netlist, with switching activity
-sum=$(cat "$work/netlist.v" tb/*.sv tb/*.svh scripts/activity_top.sv scripts/clock_gate_cell.v | sha256sum)
+sum=$(cat "$work/netlist.v" "$work/cell_models.v" tb/*.sv tb/*.svh scripts/activity_top.sv scripts/clock_gate_cell.v | sha256sum)
 if [ ! -x "$work/obj/activity" ] || [ "$(cat "$work/obj/netlist.sum" 2>/dev/null)" != "$sum" ]; then
     rm -rf "$work/obj"
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${CHECK_JOBS:-4}" \
-        --x-initial unique -MAKEFLAGS OPT_FAST=-O1 --trace-saif --trace-underscore \
+    $COMPILE_TWO_STATE --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${CHECK_JOBS:-4}" \
+        --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-split-cfuncs 1000 --trace-saif --trace-underscore \
         --top-module activity_top -Mdir "$work/obj" -o activity -Irtl -Itb \
-        rtl/pordenone_pkg.sv build/checks/cells/stdcell_models.v scripts/clock_gate_cell.v \
+        rtl/pordenone_pkg.sv "$work/cell_models.v" scripts/clock_gate_cell.v \
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
