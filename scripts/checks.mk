@@ -23,7 +23,7 @@ MAX_SKEW_NS := 0.6
 .PHONY: checks check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
     check-faults check-idle-power-fault check-idle-power-simulated check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
-checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-targets
+checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets
 
 # two-state cell models from the typical Liberty, which gives the clock gate cell no function
 $(CHECKS)/cells/stdcell_models.v:
