@@ -1,8 +1,16 @@
 name,figure,value
+pordenone_bb,bench_candidate_cycles,768
+pordenone_bb,bench_dump_cycles,43
 pordenone_bb,cell_area_um2,1.47284e+06
 pordenone_bb,core_area_um2,4.15374e+06
 pordenone_bb,die_area_um2,4.33218e+06
+pordenone_bb,excepted_endpoints,24472
+pordenone_bb,exceptions,9
 pordenone_bb,hold_slack_ns,0.084653
+pordenone_bb,max_delays_ns,7.5
 pordenone_bb,period_ns,7.5
+pordenone_bb,power_mw,83.8959
 pordenone_bb,setup_slack_ns,0.189626
 pordenone_bb,synth_cells,57700
+pordenone_bb,timed_endpoints,79939
+pordenone_bb,wire_length_um,6.51824e+06
