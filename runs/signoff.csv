@@ -14,3 +14,18 @@ pordenone_bb,setup_slack_ns,0.189626
 pordenone_bb,synth_cells,57700
 pordenone_bb,timed_endpoints,79939
 pordenone_bb,wire_length_um,6.51824e+06
+pordenone_bb_eco,bench_candidate_cycles,768
+pordenone_bb_eco,bench_dump_cycles,43
+pordenone_bb_eco,cell_area_um2,1.47292e+06
+pordenone_bb_eco,core_area_um2,4.15374e+06
+pordenone_bb_eco,die_area_um2,4.33218e+06
+pordenone_bb_eco,eco_cells,0
+pordenone_bb_eco,excepted_endpoints,24472
+pordenone_bb_eco,exceptions,9
+pordenone_bb_eco,hold_slack_ns,0.084653
+pordenone_bb_eco,max_delays_ns,7.5
+pordenone_bb_eco,period_ns,7.5
+pordenone_bb_eco,power_mw,83.8969
+pordenone_bb_eco,setup_slack_ns,0.189625
+pordenone_bb_eco,synth_cells,57700
+pordenone_bb_eco,timed_endpoints,79939
