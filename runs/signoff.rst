@@ -1,5 +1,151 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+The base layout of commit b44aef6 went through three whole runs of the
+sign-off command (``signoff run signoff/pordenone_bb.toml``). The layout is
+the same in all three: ``make final`` rebuilt it from the committed files
+before the second run and wrote a DEF with the same hash
+(``9d22023b``). The ECO revision's checks ran as runs of selected groups.
+
+Third run: signed off
+---------------------
+
+The third whole run (``-j 10``, 1 hour 58 minutes) read the configuration
+at commit 8109681 and ended in SIGNOFF PASS. The DRC deck's sixth extra rule
+set again took most of the time.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  bench        15 of 15 items passed, 53 s
+   PASS  placement    3 of 3 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 98 s
+   PASS  grid         7 of 7 items passed, 149 s
+   PASS  antenna      1 of 1 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 213 s
+   PASS  crossings    7 of 7 items passed, 233 s
+   PASS  equiv        6 of 6 items passed, 292 s
+   PASS  parasitics   3 of 3 items passed, 338 s
+   PASS  electrical   19 of 19 items passed, 338 s
+   PASS  macros       11 of 11 items passed, 349 s
+   PASS  corners      12 of 12 items passed, 351 s
+   PASS  slack        42 of 42 items passed, 353 s
+   PASS  exceptions   3 of 3 items passed, 694 s
+   PASS  clocks       16 of 16 items passed, 696 s
+   PASS  constrained  19 of 19 items passed, 696 s
+   PASS  sdc          23 of 23 items passed, 698 s
+   PASS  gatesim      22 of 22 items passed, 876 s
+   PASS  power        4 of 4 items passed, 987 s
+   PASS  ir           2 of 2 items passed, 1642 s
+   PASS  routing      6 of 6 items passed, 1680 s
+   PASS  mutants      2 of 2 items passed, 1783 s
+           note: survivor 6 (all): rtl/core_regs.sv:488: ... in the logic of u_regs.cg_enable_history
+           note: survivor 94 (control): rtl/loop_engine.sv:376: ... in the logic of u_loop.busy_q
+           note: survivor 108 (control): rtl/phase_history.sv:167: u_history.host_use[8] inverted
+   PASS  lvs          11 of 11 items passed, 1868 s
+   PASS  rtl          7 of 7 items passed, 1979 s
+   PASS  drc          3 of 3 items passed, 7081 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pordenone_bb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Slack of the third run (ns; TNS is 0 in every mode and corner)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - ``func``
+     - +0.190
+     - +2.733
+     - +3.223
+     - +0.162
+     - +0.111
+     - +0.085
+   * - ``shift``
+     - +1.922
+     - +4.089
+     - +5.345
+     - +0.162
+     - +0.111
+     - +0.085
+
+The worst setup path runs from ``u_regs.access_address[7]`` to
+``u_regs.bridge_rdata[18]``. Static IR drop is 0.52 mV (0.04%), port skew
+0.132 ns. The command's own clock figures are 2.24 ns of latency and 0.287 ns
+of skew.
+
+The testbench in this run includes the scorer check that catches mutant 19
+(a clock gate held open by its test enable): ``CANDIDATE_CYCLES`` must be the
+same after 3,000 and after 300 idle cycles, because the scorer's clock is
+gated while it idles (the interface specification, Registers,
+``CANDIDATE_CYCLES``). The other three survivors only add clock edges to an
+idle unit or change a read of a memory that holds no channel at eight
+channels, whose contents are undefined. The command bars the testbench from
+reaching inside the design, so no test for them was added.
+
+The project's own checks, run on the same layout after this run with its
+parasitics::
+
+   PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   PASS xprop: 0 cycles with an unknown control output
+   PASS clock_tree: insertion 2.445 ns (limit 3.0), skew 0.293 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   PASS targets: floorplan: floorplan utilization 52.07%, ...; route: route utilization 56.86%, ...
+   PASS idle_power: idle 1.7615 mW against full load 61.0046 mW, 2.9% (limit 15%), route with sign-off parasitics
+
+The last line is the project's own netlist simulation of the idle and
+workload runs. It had failed before at 54.7%: the two-state cell models
+react to a reset edge only, so a reset that was already low at time zero
+left the channel enables behind closed gates at their random start values,
+and those held their gates open through the idle run. The models now apply
+the reset level at time zero. With every unit and channel gate's enable tied
+high, the same check fails at 64.2% (``make
+check-idle-power-simulated-fault``).
+
+Second run
+----------
+
+The second whole run (``-j 10 --record``) read the configuration with the
+fixes of the first run, and took 2 hours 2 minutes. Every group passed, including the
+whole DRC deck, whose sixth extra rule set ran for about 105 minutes on one
+core. The run failed on one item alone: the pending row for DRC, which the
+first run had left open, no longer had a failure under it.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 48 s
+   PASS  crossings    7 of 7 items passed, 222 s
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  slack        42 of 42 items passed, 465 s
+   PASS  gatesim      22 of 22 items passed, 820 s
+   PASS  power        4 of 4 items passed, 934 s
+   PASS  ir           2 of 2 items passed, 1488 s
+   PASS  routing      6 of 6 items passed, 1541 s
+   PASS  mutants      2 of 2 items passed, 1640 s
+           note: survivor 6 (all): rtl/core_regs.sv:488: ... in the logic of u_regs.cg_enable_history
+           note: survivor 19 (all): rtl/pordenone_bb.sv:163: gate_test_enable stuck at 1
+           note: survivor 94 (control): rtl/loop_engine.sv:376: ... in the logic of u_loop.busy_q
+           note: survivor 108 (control): rtl/phase_history.sv:167: u_history.host_use[8] inverted
+   PASS  rtl          7 of 7 items passed, 1827 s
+   PASS  lvs          11 of 11 items passed, 1836 s
+   FAIL  drc          3 of 4 items passed, 7274 s
+           fail pending/*: nothing fails under the pending row pordenone_bb:drc: remove the row
+           note: density was not checked
+   SIGNOFF FAIL pordenone_bb (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The row was removed, and the run's figures (``--record``) were committed as
+``runs/signoff.csv``. The command does not check metal and active density,
+and the block carries no metal fill. Fill is left to the chip top.
+
+First run
+---------
 
 The first whole run of the sign-off command (``signoff run
 signoff/pordenone_bb.toml``) read the routed base layout of commit b44aef6:
@@ -52,7 +198,7 @@ line are not in this record.
    PASS  lvs          11 of 11 items passed, 1840 s
 
 Causes and fixes
-----------------
+~~~~~~~~~~~~~~~~
 
 ``structure``
    ``htrans[0]`` is read by nothing, because the slave serves NONSEQ and SEQ
@@ -78,7 +224,7 @@ Causes and fixes
    ``[[retimed]]``, and the project's equivalence job proves them.
 
 Runs of the mended checks
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -101,8 +247,8 @@ The project's own checks on the same routed layout::
    PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
    PASS idle_power: 2.98% of full load (idle 2.052 mW, workload 68.789 mW, limit 15%)
 
-Figures
--------
+Figures of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
