@@ -101,44 +101,54 @@ Equivalence and sign-off
 ``make eco-eqcheck`` proves the ECO netlist equal to the RTL (exit 0), with
 the 22 antenna diodes taken as loads alone.
 
-``make eco-signoff-timing`` gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``frozen``
-     - pass: clock tree, outline, logic and every pin but the 17 sample pins
-       unchanged; no cell added, resized or moved, 18 nets rerouted
-   * - ``slack``
-     - pass, 42 of 42: worst setup +0.190 ns, hold +0.085 ns; stream outputs
-       +1.67 ns at slow against 4.0 ns
-   * - ``clocks``
-     - pass, 16 of 16: port skew 0.132 ns
-   * - ``electrical``
-     - fail: two slew and one capacitance pin, none on a sample net
-   * - ``goals``
-     - ``eco_cells`` = 0 passes; the two throughput goals of the limits have
-       no figure, because this selection runs no testbench
-
-The ``electrical`` failures are the base layout's own. The same check on the
-base layout reports the same pins:
+The ECO was built again on the base layout of commit b44aef6, rebuilt
+unchanged. The sign-off command then ran on it in three selections, each in
+its own folder: every group but DRC (``-j 4``, 50 minutes), DRC alone, and a
+recording run for ``runs/signoff.csv``. Every group passed.
 
 .. code-block:: text
 
-   fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer8516/A 3.177 ns (at most 2.507),
-        _066304_/Y 3.169 ns (at most 2.507)
-   fail capacitance/func/slow_1p08V_125C: 1 pins over;
-        worst u_scorer.g_lane[5].u_lane.residual[1]$_DFF_PP0_/Q 300.1 fF (at most 300)
+   PASS  frozen       5 of 5 items passed, 1048 s
+           note: pins: frozen.except allows 17 changes
+   PASS  electrical   19 of 19 items passed, 860 s
+   PASS  slack        42 of 42 items passed, 871 s
+   PASS  clocks       16 of 16 items passed, 1797 s
+   PASS  gatesim      22 of 22 items passed, 2503 s
+   PASS  routing      6 of 6 items passed, 2118 s
+   PASS  lvs          11 of 11 items passed, 2329 s
+   PASS  ir           2 of 2 items passed, 2786 s
+   PASS  mutants      2 of 2 items passed, 2970 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pordenone_bb_eco: run once with --record, and commit it
+   SIGNOFF FAIL pordenone_bb_eco (not signed off): 29 passed; failed: record; not applicable: rebuilt, levels, faults; not run: drc
+
+The DRC run (``--only drc``, 1 hour 42 minutes) read the revision's GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6097 s
+           note: density was not checked
+
+
+The recording run wrote 15 figures of the revision: ``eco_cells`` = 0,
+setup slack +0.190 ns, hold slack +0.085 ns, 83.90 mW. It did not run the
+routing group, so the revision has no recorded wire length.
+
+The slew and capacitance misses that an earlier base layout left on three
+pins (none on a sample net) are gone with the base layout's repair on routed
+wires.
 
 Not checked
 -----------
 
 Sign-off counts 18 nets rerouted, one more than the 17 that the script
-cleared. That net was not identified.
+cleared. A comparison of the NETS sections of the base and ECO DEF files
+finds the eighteenth: ``_028624_``, the data input of
+``g_channel[2].u_channel.dump_values[131]``, near the old
+``sample_data[0]`` pin. Its connections are unchanged. The detailed router
+moved its Metal2 jog by 1.9 um next to the cleared west routes.
 
-The ECO layout has not been through the sign-off command's DRC, LVS,
-antenna, routing, placement, power and IR checks, nor through gate-level
-simulation. The GDS was written from the ECO DEF without error but has not
-been run through a rules deck.
+The revision has had no whole run of the sign-off command, so it is not
+signed off. Its groups passed in separate runs, and the record check, which
+needs the revision's figures, has not compared them yet.
