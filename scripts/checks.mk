@@ -35,7 +35,7 @@ SCAN_NAME ?= scan_shift
 SCAN_EDIT ?=
 
 check-scan-shift: $(CHECKS)/cells/stdcell_models.v
-	@scripts/scan_shift.sh $(CHECK_STAGES)/$(CHECK_STAGE).v $(CHECK_STAGES)/global_place.log \
+	@COMPILE_TWO_STATE="$(COMPILE_TWO_STATE)" scripts/scan_shift.sh $(CHECK_STAGES)/$(CHECK_STAGE).v $(CHECK_STAGES)/global_place.log \
 	    $(CHECKS)/$(SCAN_NAME) $(CHECKS)/$(SCAN_NAME).txt $(SCAN_EDIT)
 
 # four-state simulation of the RTL

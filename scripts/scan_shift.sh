@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: scripts/scan_shift.sh NETLIST STITCH_LOG WORK_DIR RESULT [NETLIST_EDIT.awk]
+# COMPILE_TWO_STATE names the simulator that builds the netlist model from Verilator's options.
 set -u
 
 netlist=$1
@@ -19,6 +20,7 @@ mkdir -p "$work"
 [ -f "$netlist" ] || verdict FAIL "no netlist at $netlist"
 [ -f "$stitch_log" ] || verdict FAIL "no placement log at $stitch_log"
 [ -f build/checks/cells/stdcell_models.v ] || verdict FAIL "no cell models"
+[ -n "${COMPILE_TWO_STATE:-}" ] || verdict FAIL "no simulator named"
 if [ -n "$edit" ]; then
     awk -f "$edit" "$netlist" > "$work/netlist.v"
 else
@@ -34,10 +36,11 @@ lengths=$(sed -n 's/^+lengths=//p' "$work/chains.log")
 inverted=$(sed -n 's/^+inverted=//p' "$work/chains.log")
 
 # the model is rebuilt only for a new netlist
-sum=$(cat "$work/netlist.v" scripts/scan_shift_tb.sv scripts/clock_gate_cell.v build/checks/cells/stdcell_models.v | sha256sum)
+sum=$({ echo "$COMPILE_TWO_STATE"; cat "$work/netlist.v" scripts/scan_shift_tb.sv scripts/clock_gate_cell.v \
+    build/checks/cells/stdcell_models.v; } | sha256sum)
 if [ ! -x "$work/obj/scan_shift" ] || [ "$(cat "$work/obj/netlist.sum" 2>/dev/null)" != "$sum" ]; then
     rm -rf "$work/obj"
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${CHECK_JOBS:-4}" \
+    $COMPILE_TWO_STATE --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${CHECK_JOBS:-4}" \
         --x-initial unique -MAKEFLAGS OPT_FAST=-O1 --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift \
         build/checks/cells/stdcell_models.v scripts/clock_gate_cell.v \
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
