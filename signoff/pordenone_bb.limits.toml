@@ -102,3 +102,8 @@ max = 768
 [[goal]]
 figure = "bench_dump_cycles"
 max = 64
+
+# outline at 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4340000

@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 base = "build/pordenone_bb"
+workload = "workload"
 
 [files]
 synth = "$base/synth.v"
@@ -17,6 +18,10 @@ sdc = ["constraints/pordenone_bb_eco.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pordenone_bb_eco.sdc"]
+
+# the idle run gives the standby figure: -D workload=idle
+[power]
+workload = "test=$workload"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -47,14 +52,26 @@ except = ["sample_data*", "sample_valid"]
 reason = "the sample pins move to the middle of the south edge in this revision"
 
 # revision budgets
+# The included limits already bind input_ns and output_ns of these ports in func mode, so the
+# revision's tighter figures are given there as shares of the 7.5 ns period (3.9 and 4.0 ns).
 [[timing.port]]
 name = ["sample_data*", "sample_valid"]
-modes = ["func", "shift"]
+modes = ["func"]
+input_pct = [0.0, 52.0]
+
+[[timing.port]]
+name = ["meas_data*", "meas_valid", "meas_last"]
+modes = ["func"]
+output_pct = [0.0, 53.3]
+
+[[timing.port]]
+name = ["sample_data*", "sample_valid"]
+modes = ["shift"]
 input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["meas_data*", "meas_valid", "meas_last"]
-modes = ["func", "shift"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # hresetn, released synchronously to hclk
