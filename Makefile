@@ -26,13 +26,6 @@ gds: $(BUILD)/$(TOP).gds
 picture: $(BUILD)/place.png $(BUILD)/route.png congestion-picture
 final: gds picture views
 
-# hand-off views of the routed block: LEF, Liberty and SPEF at each corner, netlist
-views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
-
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/route.odb flow/views.tcl flow/settings.tcl $(SDC)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }
-
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
 # rewritten only when that hash differs.
 define stamp
@@ -101,10 +94,23 @@ early: $(BUILD)/global_place.odb
 check-floorplan: $(BUILD)/global_place.odb
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(RUN_LAYOUT) scripts/check_floorplan.tcl
 
-# the check must reject a layout whose memory faces the wrong way
+# The check must reject a memory that faces the wrong way, a chain that passes from hclk into clk_core,
+# and a register whose clock reaches no clock port. Each log is searched for its reason, because an
+# error in the case file would also end the check with 1.
+FLOORPLAN_FAULTS := floorplan_flipped_memory:has.orientations scan_chain_hclk_into_core:passes.from.hclk.register \
+    register_clock_unknown:trace.back.to.neither
+
 check-floorplan-fault: $(BUILD)/global_place.odb
-	! CHECK_DATABASE=$(BUILD)/global_place.odb CHECK_CHANGE=tests/cases/floorplan_flipped_memory.tcl \
-	    $(RUN_LAYOUT) scripts/check_floorplan.tcl
+	@mkdir -p $(SCRATCH)
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	    name=$${fault%%:*}; reason=$${fault#*:}; \
+	    if CHECK_DATABASE=$(BUILD)/global_place.odb CHECK_CHANGE=tests/cases/$$name.tcl \
+	        $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(SCRATCH)/check_floorplan_$$name.log 2>&1; then \
+	        echo "check-floorplan passed $$name"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL.*$$reason" $(SCRATCH)/check_floorplan_$$name.log || \
+	        { echo "check-floorplan failed $$name for another reason"; exit 1; }; \
+	done
 
 ci-flow: global_place eqcheck early check-floorplan check-floorplan-fault
 
@@ -113,15 +119,30 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) ci-flow
 
-# every level from a clean checkout to GDS, the sign-off command and the project's own checks
+# Both revisions from a clean checkout to GDS, their whole sign-off runs side by side, then the
+# project's own checks on both layouts. RECORD=1 renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/$(1) \
+    > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
+
 signoff: final eco
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP); base=$$?; \
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco; eco=$$?; \
-	$(MAKE) checks; checks=$$?; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$checks -eq 0 ]
+	@mkdir -p build/signoff
+	@rm -f build/signoff/*.status
+	@date -u +"%F %T sign-off runs start"
+	@{ $(call SIGNOFF_RUN,$(TOP)); } & { $(call SIGNOFF_RUN,$(TOP)_eco); } & wait
+	@date -u +"%F %T sign-off runs end"
+	@$(MAKE) --no-print-directory checks REVISION=base > build/signoff/checks_base.log 2>&1; echo $$? > build/signoff/checks_base.status & \
+	$(MAKE) --no-print-directory checks REVISION=eco > build/signoff/checks_eco.log 2>&1; echo $$? > build/signoff/checks_eco.status & \
+	wait
+	@date -u +"%F %T checks end"
+	@for run in $(TOP) $(TOP)_eco; do tail -n 1 build/signoff/$$run.log; done
+	@grep -h '^\(PASS\|FAIL\) ' build/signoff/checks_base.log | sed 's/^/base: /'
+	@grep -h '^\(PASS\|FAIL\) ' build/signoff/checks_eco.log | sed 's/^/eco: /'
+	@for status in build/signoff/*.status; do [ "$$(cat $$status)" = 0 ] || { echo "$$status: $$(cat $$status)"; exit 1; }; done
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)/eqcheck $(SCRATCH)/early
 
 include scripts/checks.mk
 include eco/eco.mk
+include flow/views.mk

@@ -3,7 +3,7 @@ ECO_BASE ?= $(BUILD)
 ECO_THREADS ?= 4
 ECO_SDC := constraints/pordenone_bb_eco.sdc
 
-.PHONY: eco eco-eqcheck eco-signoff-timing
+.PHONY: eco eco-eqcheck eco-signoff-timing check-floorplan-eco check-floorplan-eco-fault
 
 eco: $(ECO_BUILD)/$(TOP).gds
 
@@ -29,3 +29,26 @@ eco-eqcheck: $(ECO_BUILD)/eco.odb
 eco-signoff-timing: eco
 	signoff run signoff/$(TOP)_eco.toml -D base=$(ECO_BASE) --only slack,electrical,clocks,frozen,goals \
 	    --out $(ECO_BUILD)/signoff_timing
+
+# pin sides of the revision, against the base's pins
+ECO_FLOORPLAN = CHECK_DATABASE=$(ECO_BUILD)/eco.odb CHECK_REVISION=eco CHECK_BASE_DATABASE=$(ECO_BASE)/route.odb \
+    $(RUN_LAYOUT) scripts/check_floorplan.tcl
+
+check-floorplan-eco: $(ECO_BUILD)/eco.odb
+	$(ECO_FLOORPLAN)
+
+# the check must reject a sample pin out of bit order, another pin away from its base position,
+# and a signal wire above Metal5
+ECO_FLOORPLAN_FAULTS := eco_sample_pins_swapped:is.out.of.bit.order eco_pin_moved:is.not.where.the.base.revision.has.it \
+    signal_wire_on_topmetal1:is.routed.on.TopMetal1
+
+check-floorplan-eco-fault: $(ECO_BUILD)/eco.odb
+	@mkdir -p $(SCRATCH)
+	@for fault in $(ECO_FLOORPLAN_FAULTS); do \
+	    name=$${fault%%:*}; reason=$${fault#*:}; \
+	    if CHECK_CHANGE=tests/cases/$$name.tcl $(ECO_FLOORPLAN) > $(SCRATCH)/check_floorplan_$$name.log 2>&1; then \
+	        echo "check-floorplan passed $$name"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL.*$$reason" $(SCRATCH)/check_floorplan_$$name.log || \
+	        { echo "check-floorplan failed $$name for another reason"; exit 1; }; \
+	done

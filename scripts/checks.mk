@@ -1,14 +1,30 @@
 include tools/checks.mk
 
-CHECKS := build/checks
-CHECK_STAGES := build/pordenone_bb
-SIGNOFF_OUT := build/signoff/pordenone_bb
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# the revision under check: base, or eco for the layout with the sample bus on the south edge.
+# The ECO keeps the base's floorplan and scan chains, so those come from the base build.
+REVISION ?= base
+ifeq ($(REVISION),eco)
+CHECKS := build/checks/eco
+CHECK_STAGES := build/pordenone_bb_eco
+CHECK_STAGE := eco
+CHECK_CONFIG := signoff/pordenone_bb_eco.toml
+SIGNOFF_OUT := build/signoff/pordenone_bb_eco
+else ifeq ($(REVISION),base)
+CHECKS := build/checks
+CHECK_STAGES := build/pordenone_bb
+CHECK_CONFIG := signoff/pordenone_bb.toml
+SIGNOFF_OUT := build/signoff/pordenone_bb
 # the latest layout stage with both a database and a netlist
 CHECK_STAGE = $(firstword $(foreach stage,final route cts place global_place,$(if $(and $(wildcard $(CHECK_STAGES)/$(stage).odb),$(wildcard $(CHECK_STAGES)/$(stage).v)),$(stage))))
+else
+$(error REVISION is base or eco)
+endif
+CHECK_BASE_STAGES := build/pordenone_bb
 CHECK_DATABASE = $(CHECK_STAGES)/$(CHECK_STAGE).odb
+CHECK_DEF = $(CHECK_STAGES)/$(CHECK_STAGE).def
 
 MEMORY_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -23,10 +39,15 @@ MAX_SKEW_NS := 0.6
 .PHONY: checks check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
     check-faults check-idle-power-fault check-idle-power-simulated check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
-checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets
+# the floorplan and pin sides of the revision
+CHECK_FLOORPLAN := $(if $(filter eco,$(REVISION)),check-floorplan-eco,check-floorplan)
+
+checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets $(CHECK_FLOORPLAN)
 
 # two-state cell models from the typical Liberty, which gives the clock gate cell no function
-$(CHECKS)/cells/stdcell_models.v:
+CELL_MODELS := build/checks/cells/stdcell_models.v
+
+$(CELL_MODELS):
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
 
@@ -34,8 +55,8 @@ $(CHECKS)/cells/stdcell_models.v:
 SCAN_NAME ?= scan_shift
 SCAN_EDIT ?=
 
-check-scan-shift: $(CHECKS)/cells/stdcell_models.v
-	@COMPILE_TWO_STATE="$(COMPILE_TWO_STATE)" scripts/scan_shift.sh $(CHECK_STAGES)/$(CHECK_STAGE).v $(CHECK_STAGES)/global_place.log \
+check-scan-shift: $(CELL_MODELS)
+	@COMPILE_TWO_STATE="$(COMPILE_TWO_STATE)" scripts/scan_shift.sh $(CHECK_STAGES)/$(CHECK_STAGE).v $(CHECK_BASE_STAGES)/global_place.log \
 	    $(CHECKS)/$(SCAN_NAME) $(CHECKS)/$(SCAN_NAME).txt $(SCAN_EDIT)
 
 # four-state simulation of the RTL
@@ -54,7 +75,7 @@ check-xprop:
 
 # insertion delay and skew over every clk_core sink
 CLOCK_TREE_NAME ?= clock_tree
-CHECK_PARASITICS = $(if $(filter final route,$(CHECK_STAGE)),$(SIGNOFF_OUT)/parasitics)
+CHECK_PARASITICS = $(if $(filter final route eco,$(CHECK_STAGE)),$(SIGNOFF_OUT)/parasitics)
 
 check-clock-tree:
 	@mkdir -p $(CHECKS)/$(CLOCK_TREE_NAME)
@@ -80,9 +101,9 @@ check-clock-tree:
 # idle against full-load standard-cell power, from the sign-off command's power of each run
 IDLE_LIMIT_PERCENT := 15
 
-$(CHECKS)/power_%/power/instances.tsv: $(CHECK_STAGES)/route.def
+$(CHECKS)/power_%/power/instances.tsv: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
-	signoff run signoff/$(TOP).toml -D workload=$* --only power --out $(CHECKS)/power_$* > $(CHECKS)/power_$*.log 2>&1
+	signoff run $(CHECK_CONFIG) -D workload=$* --only power --out $(CHECKS)/power_$* > $(CHECKS)/power_$*.log 2>&1
 
 check-idle-power: $(CHECKS)/power_idle/power/instances.tsv $(CHECKS)/power_workload/power/instances.tsv
 	@scripts/power_ratio.py $^ $(IDLE_LIMIT_PERCENT) $(CHECKS)/idle_power.txt
@@ -95,7 +116,7 @@ check-idle-power-fault: $(CHECKS)/power_workload/power/instances.tsv
 IDLE_SIMULATED_NAME ?= idle_power_simulated
 IDLE_SIMULATED_EDIT ?=
 
-check-idle-power-simulated: $(CHECKS)/cells/stdcell_models.v
+check-idle-power-simulated: $(CELL_MODELS)
 	@RUN_LAYOUT="$(RUN_LAYOUT)" COMPILE_TWO_STATE="$(COMPILE_TWO_STATE)" scripts/idle_power.sh \
 	    $(CHECK_STAGES) $(CHECK_STAGE) $(CHECKS)/$(IDLE_SIMULATED_NAME) $(CHECKS)/$(IDLE_SIMULATED_NAME).txt \
 	    "$(CHECK_PARASITICS)" $(IDLE_SIMULATED_EDIT)
@@ -103,14 +124,14 @@ check-idle-power-simulated: $(CHECKS)/cells/stdcell_models.v
 # the simulated ratio must fail with every unit and channel gate held open
 check-idle-power-simulated-fault:
 	@! $(CHECK_MAKE) check-idle-power-simulated IDLE_SIMULATED_NAME=idle_power_simulated_fault \
-	    IDLE_SIMULATED_EDIT=tests/faults/idle_gates_open.awk
+	    IDLE_SIMULATED_EDIT=tests/cases/idle_gates_open.awk
 
 # utilization and clock gating
 TARGETS_NAME ?= targets
 
 check-targets:
 	@mkdir -p $(CHECKS)/$(TARGETS_NAME)
-	@for database in $(CHECK_STAGES)/floorplan.odb $(CHECK_DATABASE); do \
+	@for database in $(CHECK_BASE_STAGES)/floorplan.odb $(CHECK_DATABASE); do \
 	    stage=$$(basename $$database .odb); \
 	    CHECK_DATABASE=$$database CHECK_RESULT=$(CHECKS)/$(TARGETS_NAME)/$$stage.txt \
 	    $(RUN_LAYOUT) scripts/block_targets.tcl > $(CHECKS)/$(TARGETS_NAME)/$$stage.log 2>&1; \
@@ -125,16 +146,16 @@ check-targets:
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 check-scan-shift-fault:
-	@! $(CHECK_MAKE) check-scan-shift SCAN_NAME=scan_shift_fault SCAN_EDIT=tests/faults/scan_enable_lost.awk
+	@! $(CHECK_MAKE) check-scan-shift SCAN_NAME=scan_shift_fault SCAN_EDIT=tests/cases/scan_enable_lost.awk
 
 check-xprop-fault:
 	@! $(CHECK_MAKE) check-xprop XPROP_NAME=xprop_fault \
-	    XPROP_RTL="$(subst rtl/reset_sync.sv,tests/faults/reset_sync_no_reset.sv,$(CHECK_RTL))"
+	    XPROP_RTL="$(subst rtl/reset_sync.sv,tests/cases/reset_sync_no_reset.sv,$(CHECK_RTL))"
 
 check-clock-tree-fault:
-	@! CHECK_CHANGE=tests/faults/clock_tree_loaded_leaf.tcl $(CHECK_MAKE) check-clock-tree CLOCK_TREE_NAME=clock_tree_fault
+	@! CHECK_CHANGE=tests/cases/clock_tree_loaded_leaf.tcl $(CHECK_MAKE) check-clock-tree CLOCK_TREE_NAME=clock_tree_fault
 
 check-targets-fault:
-	@! CHECK_CHANGE=tests/faults/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
+	@! CHECK_CHANGE=tests/cases/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
 
-check-faults: check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+check-faults: $(CHECK_FLOORPLAN)-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
