@@ -71,9 +71,17 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(RUN_LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 
-$(BUILD)/$(TOP).gds: $(BUILD)/route.odb flow/gds.py
+$(BUILD)/gds.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,,$(BUILD)/route.def flow/gds.py)
+
+$(BUILD)/$(TOP).gds: $(BUILD)/gds.stamp
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/route.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1 || \
 	    { tail -20 $(BUILD)/gds.log; exit 1; }
+
+# the placed block, each unit in its own colour and the memories named
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(BUILD)/place.def -rd image_file=$@ > $(BUILD)/place_picture.log 2>&1 || \
+	    { tail -20 $(BUILD)/place_picture.log; exit 1; }
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1 || \
@@ -125,7 +133,7 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/$(1) \
     > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
 
-signoff: final eco
+signoff: final eco eco-views
 	@mkdir -p build/signoff
 	@rm -f build/signoff/*.status
 	@date -u +"%F %T sign-off runs start"

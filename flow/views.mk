@@ -1,6 +1,52 @@
-# hand-off views of the routed block: LEF, Liberty and SPEF at each corner, netlist
-views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
+VIEW_CORNERS := slow typ fast
+view_files = $(addprefix $(1)/views/$(TOP),.gds .v .lef .sdc .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/route.odb flow/views.tcl flow/settings.tcl $(SDC)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }
+.PHONY: views eco-views pin-order-doc
+
+views: $(call view_files,$(BUILD))
+eco-views: $(call view_files,$(ECO_BUILD))
+
+# hand-off views of one revision
+# $(1) build folder, $(2) its layout stage, $(3) its constraints. The timing views take a session each and
+# rerun when the content of their inputs changes.
+define revision_views
+$(1)/views/$(TOP).gds: $(1)/$(TOP).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/views/$(TOP).v: $(1)/$(2).odb
+	@mkdir -p $$(@D)
+	cp $(1)/$(2).v $$@
+
+$(1)/views/$(TOP).pins: $(1)/$(2).odb flow/pin_order.py
+	@mkdir -p $$(@D)
+	python3 flow/pin_order.py $(1)/$(2).def --out $$@
+
+# the ECO constraints source the base file, which the copy takes in
+$(1)/views/$(TOP).sdc: $(3) $(SDC)
+	@mkdir -p $$(@D)
+	awk '$$$$1 == "source" && $$$$2 ~ /^constraints\// { while ((getline line < $$$$2) > 0) print line; next } { print }' \
+	    $$< > $$@
+
+$(1)/views/abstract.stamp: $(1)/$(2).odb FORCE
+	$$(call stamp,,$(1)/$(2).odb flow/abstract_view.tcl flow/settings.tcl)
+
+$(1)/views/$(TOP).lef: $(1)/views/abstract.stamp
+	BUILD_DIR=$(1) VIEW_STAGE=$(2) $$(RUN_LAYOUT) flow/abstract_view.tcl > $(1)/views/abstract.log 2>&1 || \
+	    { tail -20 $(1)/views/abstract.log; exit 1; }
+
+$(VIEW_CORNERS:%=$(1)/views/%.stamp): $(1)/$(2).odb FORCE
+	$$(call stamp,$$(basename $$(@F)),$(1)/$(2).odb flow/views.tcl flow/settings.tcl $(3) $(SDC))
+
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/views/%.stamp
+	BUILD_DIR=$(1) VIEW_STAGE=$(2) VIEW_SDC=$(3) VIEW_CORNER=$$* $$(RUN_LAYOUT) flow/views.tcl \
+	    > $(1)/views/$$*.log 2>&1 || { tail -20 $(1)/views/$$*.log; exit 1; }
+endef
+
+$(eval $(call revision_views,$(BUILD),route,$(SDC)))
+$(eval $(call revision_views,$(ECO_BUILD),eco,$(ECO_SDC)))
+
+# pin tables of both revisions for the integration notes
+pin-order-doc: $(BUILD)/route.odb $(ECO_BUILD)/eco.odb
+	python3 flow/pin_order.py --rst $(BUILD)/route.def --out doc/pin_order_base.inc
+	python3 flow/pin_order.py --rst $(ECO_BUILD)/eco.def --out doc/pin_order_eco.inc

@@ -3,25 +3,48 @@ source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
+set_thread_count $threads
 
 # one corner a session, so that each view gets its own corner's delays
-set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set typ_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/${history_macro}_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/${filter_macro}_typ_1p20V_25C.lib]
+set libs [dict get [dict create slow $slow_libs typ $typ_libs fast $fast_libs] $corner]
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $build_dir/route.odb
+read_db $build_dir/$::env(VIEW_STAGE).odb
 
+# the top drives the ports with its own cells, so the revision's SDC is read without its driving cells
 set ::clock_tree_built 1
 set ::timing_view 1
-read_sdc $sdc_file
+read_sdc $::env(VIEW_SDC)
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# parasitics as sign-off takes them
+# one rule file serves every corner, and sign-off scales the wire capacitance by 1.12 at slow and 0.88 at
+# fast. The SPEF carries that factor in its capacitance unit.
+set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set spef_file $view_dir/${top}_$corner.spef
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $view_dir/${top}_$corner.spef
-read_spef $view_dir/${top}_$corner.spef
-write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
+write_spef $spef_file.unscaled
 
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
-    write_verilog $view_dir/$top.v
+set unscaled [open $spef_file.unscaled]
+set scaled [open $spef_file w]
+while {[gets $unscaled line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+        puts $scaled "*C_UNIT $capacitance_unit PF"
+        break
+    }
+    puts $scaled $line
 }
+if {[eof $unscaled]} {
+    error "no *C_UNIT line in $spef_file.unscaled"
+}
+fcopy $unscaled $scaled
+close $unscaled
+close $scaled
+file delete $spef_file.unscaled
+
+read_spef $spef_file
+write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib

@@ -1,0 +1,432 @@
+Pordenone-BB integration notes
+==============================
+
+Pordenone-BB is delivered to the chip as one hard block, ``pordenone_bb``, in
+IHP SG13G2. It runs on ``clk_core`` at 133 MHz and on the AHB clock ``hclk``
+at 66 MHz, and contains ten SRAM macros. There are two layouts of the same
+netlist logic. The base revision has the sample bus on the west edge. The ECO
+revision moves the sample bus to the middle of the south edge, in the same bit
+order, and tightens the sample input and stream output budgets. Every other
+pin, the power grid and the clock tree are the same in both. The top uses the
+revision that matches its own floorplan revision.
+
+The base revision is signed off. The ECO revision passed every group of the
+sign-off command in runs of selected groups, but has not had a whole run, so
+it is not signed off (see Estimates and items not checked).
+
+Outline and layers
+------------------
+
+The outline is a rectangle of 2537.92 x 1706.98 um with its origin at the
+lower left corner (abstract LEF, ``SIZE``). The abstract has no ``SYMMETRY``
+statement, so the block is placed in orientation N, and the pin edges below
+hold for that orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+     - Use by the top over the block
+   * - Metal1 to Metal5
+     - signal routing, Metal1 rails, Metal5 supply straps over the SRAMs
+     - none (obstructed over the whole outline)
+   * - TopMetal1
+     - ``VDD`` and ``VSS`` straps, which are the block's supply pins
+     - connection to the supply pins only (obstructed elsewhere)
+   * - TopMetal2
+     - not used
+     - free for the top's grid and routing
+
+The signal pins are 0.20 x 0.72 um shapes at the outline: Metal2 on the south
+and north edges, Metal3 on the east and west edges. The top must keep its own
+cells and wires on Metal1 to TopMetal1 out of the outline.
+
+Pins
+----
+
+The pin order of each revision is listed in full under Pin order below. The
+edges carry these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base revision
+     - ECO revision
+   * - ``sample_data[15:0]``, ``sample_valid``
+     - west, Metal3, y = 396.48 to 463.68 um, bit order from the south, 4.20 um
+       pitch
+     - south, Metal2, x = 1176.96 to 1361.28 um, bit order from the west, 11.52
+       um pitch
+   * - ``clk_core``, ``rst_core_n``
+     - south, Metal2, x = 1167.84 and 1164.00 um
+     - same
+   * - AHB-Lite, ``hclk``, ``hresetn``, ``meas_*``, ``tic``, ``irq``
+     - east, Metal3, y = 22.68 to 900.48 um
+     - same
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north, Metal2, x = 23.52 to 602.40 um
+     - same
+
+The order within the east and north edges is the order that the pin placer
+chose, not bit order. ``htrans[0]`` stands alone at the south end of the east
+edge (y = 22.68 um). The block reads nothing from it, because NONSEQ and SEQ
+transfers are served alike, but it is constrained like the other AHB inputs.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. The
+SRAM supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined to them inside
+the block. The supply pins are the TopMetal1 straps, which run the full height
+of the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Straps
+     - Width
+     - Centres (x)
+     - Pitch
+   * - ``VDD``
+     - 41
+     - 6.00 um
+     - 65.16 to 2465.16 um
+     - 60.00 um
+   * - ``VSS``
+     - 42
+     - 6.00 um
+     - 35.16 to 2495.16 um
+     - 60.00 um
+
+The top joins the straps from its TopMetal2 grid through TopVia2, crossing
+every strap. Inside the block, Metal1 rails are joined straight to the
+TopMetal1 straps, and Metal5 straps cross the SRAMs' Metal4 supply pins.
+
+The specification allows a static IR drop of 3% per rail, and the drop of the
+top from its supply to the block's pins adds to the drop inside the block.
+The block's share, at the full-load workload, fed along every TopMetal1 strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the block
+     - Left to the top
+   * - ``VDD``
+     - 0.04% (0.52 mV)
+     - 2.96%
+   * - ``VSS``
+     - 0.02% (0.29 mV)
+     - 2.98%
+
+The drops come from the sign-off command's ir check in the whole runs of the
+base layout (Whole sign-off runs, Figures of the first run), at 68.79 mW of
+standard-cell power and 15.11 mW in the memories (typical corner, workload
+run). The ECO revision passed the same check (I/O ECO revision, Equivalence
+and sign-off) with the same grid. The figure holds each strap at the supply
+along its whole length, so the drop along a strap between the top's TopMetal2
+crossings counts in the top's share. The plan estimates under 2 mA in a strap
+and about 1.5 mV along its whole length at 100 mW (plan, Floorplan).
+
+Fill and density
+----------------
+
+The block carries no metal fill, and the sign-off command does not check
+metal or active density (Whole sign-off runs, Second run). Fill and the
+density check are left to the chip. Because the abstract obstructs Metal1 to
+TopMetal1 over the whole outline, fill inside the block must be placed on the
+merged GDS, with the block's own shapes as the keep-out.
+
+Clocks
+------
+
+``clk_core`` enters at the south pin and reaches 12,422 sinks, the SRAM clock
+pins included. The top balances its sample capture against the block's clock
+arrival, so these figures are given for each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Mean register arrival
+   * - ``slow_1p08V_125C``
+     - 2.151 to 2.445 ns
+     - 0.293 ns
+     - 2.09 ns
+   * - ``typ_1p20V_25C``
+     - 1.372 to 1.567 ns
+     - 0.195 ns
+     - 1.31 ns
+   * - ``fast_1p32V_m40C``
+     - 0.918 to 1.062 ns
+     - 0.143 ns
+     - 0.86 ns
+
+Insertion delay and skew are from the project's clock tree check
+(``make check-clock-tree``) on the routed base with the sign-off command's
+parasitics (Whole sign-off runs, Third run), against the limits of 3.0 ns and
+0.6 ns. The latest sink at every corner is the clock pin of
+``u_history.h[0].s[1]``. The mean register arrival is the value from which the
+port budgets count. It was read with the sign-off command's SDC helper
+(``mean_clock_arrival clk_core``) on the routed base with the views'
+parasitics. The port skew of the registers on port paths is 0.132 ns at the
+slow corner (figure ``port_skew_ns`` of the sign-off clocks check, Whole
+sign-off runs, Third run). The ECO changed no clock net or clock cell (I/O
+ECO revision, Cause and fix), so the figures hold for both revisions.
+
+The Liberty models carry the clock tree inside the block as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``
+(2.01 and 2.35 ns at the slow corner for a 0.1 ns clock transition), and every
+setup, hold and clock-to-output arc counts from the ``clk_core`` pin. A top
+that launches the samples from registers clocked at the block's mean register
+arrival meets the budgets below as they are written. ``hclk`` budgets count
+from the mean arrival at the ``hclk`` registers in the same way.
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the block's
+registers. The budgets are the time that the top may use outside the block
+(plan, Port budgets). The Liberty figures are read from the revision's slow
+model at 0.1 ns clock and data transition and 10 fF outside load, worst over
+the ports and over rise and fall. The slack is that of the block's own timing
+with the revision's SDC and the views' slow SPEF, without input drivers, at
+zero transition on the ports.
+
+.. list-table:: Base revision, slow corner
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Liberty figure
+     - Slack
+   * - ``sample_data``, ``sample_valid`` in
+     - 3.0 ns
+     - setup -0.434 ns (``sample_data[3]``)
+     - +2.445 ns
+   * - ``meas_data``, ``meas_valid``, ``meas_last`` out
+     - 3.4 ns
+     - clock-to-output 3.716 ns (``meas_data[5]``)
+     - +2.123 ns
+
+.. list-table:: ECO revision, slow corner
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Liberty figure
+     - Slack
+   * - ``sample_data``, ``sample_valid`` in
+     - 3.9 ns
+     - setup -0.347 ns (``sample_data[3]``)
+     - +1.443 ns
+   * - ``meas_data``, ``meas_valid``, ``meas_last`` out
+     - 4.0 ns
+     - clock-to-output 3.716 ns (``meas_data[5]``)
+     - +1.520 ns
+
+The setup figures are negative because the capture registers are clocked
+about 2 ns after the ``clk_core`` pin. At zero transition the models give
+-0.435 ns (base) and -0.330 ns (ECO, ``sample_valid``). With the 7.5 ns
+period and 0.2 ns of setup uncertainty, a sample may then reach the pin up to
+7.735 ns (base) or 7.630 ns (ECO) after the ``clk_core`` edge at the block
+pin. The budget promises it by 5.290 ns (base) or 6.187 ns (ECO), counted from
+the reference register that the SDC picks (2.29 ns after the pin with the late
+derate). The differences are the slacks in the tables. The clock-to-output
+figure at zero transition, 3.659 ns, becomes 3.842 ns with the top's 5% late
+derate, which is the arrival in the block's own timing.
+
+The ECO sample pins each present 0.17 to 0.28 pF, the 1.5 to 1.8 mm wires to
+the capture registers near the west edge, against 0.005 to 0.030 pF in the
+base revision (Liberty pin capacitance). The budgets assume a driver no weaker
+than ``sg13g2_buf_4`` at each input (the sign-off limits' driver), and the
+delay of that driver into the pin counts in the block's share. With that
+driver the flow measured +1.65 ns (base) and +1.25 ns (ECO) of sample setup
+slack (I/O ECO revision, Timing). The other ports keep their budgets in both
+revisions: ``meas_ready`` and ``tic`` in and ``irq`` out 3.0 ns, AHB-Lite 6.75
+ns on ``hclk``.
+
+For hold at the top, the fast models require the samples to stay stable for
+at most 0.518 ns (base) or 0.465 ns (ECO) after the ``clk_core`` edge at the
+block pin, and the stream outputs change no earlier than 1.211 ns after it
+(early arcs, before the top's derate), at the same transitions and load.
+
+Resets
+------
+
+``hresetn`` may be asserted at any time and must be released synchronously to
+``hclk``, as the AHB protocol requires of the system. The slave uses it
+without a synchronizer, and it is timed as an ``hclk`` input. ``rst_core_n``
+is asserted asynchronously and released inside the block through two
+``clk_core`` stages, so the top needs no synchronizer for it. What each reset
+does alone is specified in full in the interface specification (Pordenone-BB
+interface, Resets):
+
+``rst_core_n`` alone
+   The core stops at once and its registers take their reset values.
+   ``meas_valid`` and ``irq`` are low, and samples and tics are ignored. The
+   slave sees the reset within three ``hclk`` cycles. A transfer in flight then
+   ends with ERROR, and every new transfer gets ERROR, except reads of
+   ``BLOCK_STATUS``, which read 1. ``CORE_RESET`` clears four to five ``hclk``
+   cycles after ``rst_core_n`` rises. A transfer whose address phase is in the
+   first cycle after the release gets ERROR. The memories keep their contents,
+   but no old content is used.
+
+``hresetn`` alone
+   The slave returns to idle with ``hreadyout`` high and drops its request,
+   while the core keeps tracking and streaming. A write that the core had
+   already taken completes there. The first transfer after the release is
+   held in wait states for at most three ``hclk`` cycles (up to 64
+   ``clk_core`` cycles when the reset came during a filter-state read), and
+   then completes normally. ``BLOCK_STATUS`` reads 1 for the first two ``hclk``
+   cycles after the release.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static straps. Both are held at 0 in
+functional use. On the tester, ``test_mode`` = 1 bypasses both reset
+synchronizers, so that the tester controls both resets directly, and opens
+every clock gate. Scan shift runs with ``test_mode`` = 1 and ``scan_en`` = 1,
+with both clocks at 25 MHz (40 ns) and in phase, and budgets of 10 ns on
+``scan_in`` and ``scan_out`` (constraints, shift mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Registers
+     - Clock
+   * - 0 to 6
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1,563 each
+     - ``clk_core``
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 1,562
+     - ``clk_core``, then ``hclk`` after the lockup latch ``scan_lockup_7``
+
+The lengths are from the project's scan shift simulation of the routed base,
+in which every chain shifts exactly (``make check-scan-shift``, Whole sign-off
+runs, Third run). The ECO added, removed and moved no register.
+
+Views and constraints
+---------------------
+
+``make views`` builds the base revision's views into
+``build/pordenone_bb/views`` from the routed database, and ``make eco-views``
+builds the ECO revision's into ``build/pordenone_bb_eco/views`` from the ECO
+database, building the layouts first where needed. Each timing corner is
+written by the router in a session of its own, so that no corner takes
+another's delays, and the rules rerun only when the content of their inputs
+changes. With two corners side by side at two threads each, the base views
+took 1 minute 8 seconds and the ECO views 1 minute 19 seconds.
+``make pin-order-doc`` writes the pin tables of this document again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pordenone_bb.gds``
+     - the layout, with the kit's cell and SRAM layouts
+   * - ``pordenone_bb.v``
+     - the routed netlist. The base netlist lists the filler cells, the ECO
+       netlist leaves them out
+   * - ``pordenone_bb.lef``
+     - the abstract: outline, pins with their antenna data, obstructions on
+       Metal1 to TopMetal1
+   * - ``pordenone_bb_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one Liberty model for each corner, in mode ``func``
+   * - ``pordenone_bb_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the routed wires for each corner
+   * - ``pordenone_bb.sdc``
+     - the revision's constraints, both modes
+   * - ``pordenone_bb.pins``
+     - every port in order along each edge, with direction, layer and centre,
+       and the supply straps, written from the revision's DEF by
+       ``flow/pin_order.py``
+
+The constraints of the ECO revision are those of the base with the sample and
+stream budgets replaced. The copy in the views takes in the base file, so
+that it stands alone. The mode is chosen by the environment variable
+``TIMING_MODE`` (``func``, the default, or ``shift``). The constraints source
+the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which finds the
+reference register of the budgets. The driving cells are left out when the
+Tcl variable ``timing_view`` is 1, as for the models.
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - SPEF capacitance unit
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 pF
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - 1 pF
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 pF
+
+The three SPEF files hold one extraction of the routed wires, made with the
+flow platform's rule file (``rcx_patterns.rules``), which has the same content
+as the kit's ``IHP_rcx_patterns.rules`` that the sign-off command reads for
+every corner. Resistance is that extraction's, with the technology LEF's via
+resistances, in every file. Capacitance is scaled by 1.12 at slow and 0.88 at
+fast, as sign-off does, and the factor stands in each file's ``*C_UNIT`` line.
+The extraction is the router's own. At the typical corner its total net
+capacitance is 1,131.8 pF, 2.4% above the 1,104.8 pF of the sign-off
+command's extraction of the same layout.
+
+The setup and hold arcs of the models include the block's 5% OCV derates.
+The clock-to-output and clock tree arcs are nominal and take the top's own
+cell derate. Clock uncertainty is not in the models, so the top applies its
+own. The models leave out path exceptions given with ``-through`` or ``-to``
+(the router's warning), which only bound the crossings between ``hclk`` and
+``clk_core`` inside the block.
+
+Estimates and items not checked
+-------------------------------
+
+- The kit has no -40 C view of the SRAMs, so the fast corner takes their
+  -55 C view (``fast_1p32V_m55C``) in the flow, in sign-off and in the fast
+  models. The memories' fast-corner delays are estimates.
+- The SPEF corners are the sign-off command's scaling of one extraction, not
+  separate extractions. The kit also ships minimum and maximum rule files,
+  which neither sign-off nor the views use.
+- The models cover mode ``func`` only. Shift timing at the top needs the
+  netlist and SPEF, or views written in mode ``shift``, which are not built.
+- The models were checked against the block's own timing at the sample and
+  stream ports (the slack agrees to 1 ps for the sample setup), but have not
+  been used in a top-level run.
+- IR drop is static. Current density and dynamic drop are not analysed.
+- Density is not checked, and the block has no metal fill.
+- The ECO revision has had no whole sign-off run, so it is not signed off.
+  The clock tree and scan shift checks ran on the base layout only, and the
+  ECO changed neither.
+
+Pin order
+---------
+
+Base revision
+~~~~~~~~~~~~~
+
+.. include:: pin_order_base.inc
+
+ECO revision
+~~~~~~~~~~~~
+
+.. include:: pin_order_eco.inc
