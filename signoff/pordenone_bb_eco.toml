@@ -52,18 +52,9 @@ except = ["sample_data*", "sample_valid"]
 reason = "the sample pins move to the middle of the south edge in this revision"
 
 # revision budgets
-# The included limits already bind input_ns and output_ns of these ports in func mode, so the
-# revision's tighter figures are given there as shares of the 7.5 ns period (3.9 and 4.0 ns).
-[[timing.port]]
-name = ["sample_data*", "sample_valid"]
-modes = ["func"]
-input_pct = [0.0, 52.0]
-
-[[timing.port]]
-name = ["meas_data*", "meas_valid", "meas_last"]
-modes = ["func"]
-output_pct = [0.0, 53.3]
-
+# In func mode the command binds the included limits' entries for these ports (3.0 ns in, 3.4 ns out)
+# ahead of any entry here, so the revision's 3.9 and 4.0 ns are held there by the project's own port
+# budget check. In shift mode the limits have no entry for them, and these bind.
 [[timing.port]]
 name = ["sample_data*", "sample_valid"]
 modes = ["shift"]
