@@ -11,11 +11,13 @@ CHECKS := build/checks/eco
 CHECK_STAGES := build/pordenone_bb_eco
 CHECK_STAGE := eco
 CHECK_CONFIG := signoff/pordenone_bb_eco.toml
+CHECK_SDC := constraints/pordenone_bb_eco.sdc
 SIGNOFF_OUT := build/signoff/pordenone_bb_eco
 else ifeq ($(REVISION),base)
 CHECKS := build/checks
 CHECK_STAGES := build/pordenone_bb
 CHECK_CONFIG := signoff/pordenone_bb.toml
+CHECK_SDC := constraints/pordenone_bb.sdc
 SIGNOFF_OUT := build/signoff/pordenone_bb
 # the latest layout stage with both a database and a netlist
 CHECK_STAGE = $(firstword $(foreach stage,final route cts place global_place,$(if $(and $(wildcard $(CHECK_STAGES)/$(stage).odb),$(wildcard $(CHECK_STAGES)/$(stage).v)),$(stage))))
@@ -36,13 +38,14 @@ CHECK_CORNERS := slow typ fast
 MAX_INSERTION_NS := 3.0
 MAX_SKEW_NS := 0.6
 
-.PHONY: checks check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
+.PHONY: checks check-port-budgets check-port-budgets-fault check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
     check-faults check-idle-power-fault check-idle-power-simulated check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
 # the floorplan and pin sides of the revision
 CHECK_FLOORPLAN := $(if $(filter eco,$(REVISION)),check-floorplan-eco,check-floorplan)
 
-checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets $(CHECK_FLOORPLAN)
+checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets $(CHECK_FLOORPLAN) \
+    check-port-budgets
 
 # two-state cell models from the typical Liberty, which gives the clock gate cell no function
 CELL_MODELS := build/checks/cells/stdcell_models.v
@@ -126,6 +129,22 @@ check-idle-power-simulated-fault:
 	@! $(CHECK_MAKE) check-idle-power-simulated IDLE_SIMULATED_NAME=idle_power_simulated_fault \
 	    IDLE_SIMULATED_EDIT=tests/cases/idle_gates_open.awk
 
+# func-mode port delays of the revision's constraints, as the timer holds them, against its budgets
+PORT_BUDGETS_NAME ?= port_budgets
+PORT_BUDGETS_SDC ?= $(CHECK_SDC)
+
+check-port-budgets:
+	@mkdir -p $(CHECKS)
+	@CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SDC=$(PORT_BUDGETS_SDC) CHECK_REVISION=$(REVISION) \
+	    CHECK_RESULT=$(CHECKS)/$(PORT_BUDGETS_NAME).txt $(RUN_LAYOUT) scripts/port_budgets.tcl \
+	    > $(CHECKS)/$(PORT_BUDGETS_NAME).log 2>&1; status=$$?; \
+	tail -n 1 $(CHECKS)/$(PORT_BUDGETS_NAME).log; [ $$status -eq 0 ]
+
+# the ECO revision's budgets must reject the base revision's constraints
+check-port-budgets-fault:
+	@! $(CHECK_MAKE) check-port-budgets REVISION=eco PORT_BUDGETS_NAME=port_budgets_fault PORT_BUDGETS_SDC=constraints/pordenone_bb.sdc
+	@grep '^FAIL sample_data\[0\]: input delay 3.0' build/checks/eco/port_budgets_fault.log
+
 # utilization and clock gating
 TARGETS_NAME ?= targets
 
@@ -158,4 +177,4 @@ check-clock-tree-fault:
 check-targets-fault:
 	@! CHECK_CHANGE=tests/cases/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
 
-check-faults: $(CHECK_FLOORPLAN)-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+check-faults: $(CHECK_FLOORPLAN)-fault check-port-budgets-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
