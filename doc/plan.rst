@@ -257,8 +257,11 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Flops are
 replaced by their scan twins after the floorplan and stitched by location
 after the first global placement, balanced in length. A chain that changes
 clock domain does so through a lockup latch, and no chain ends on a
-synchronizer's first stage. The gates pass the clock while ``scan_en`` or
-``test_mode`` is high.
+synchronizer's first stage. A chain changes clock only from ``clk_core`` to
+``hclk``, never the other way, because the shift-mode constraints drop the
+hold check from ``hclk`` into ``clk_core`` registers. The floorplan check
+traces every chain and fails a layout that breaks this. The gates pass the
+clock while ``scan_en`` or ``test_mode`` is high.
 
 Floorplan
 ---------

@@ -95,6 +95,55 @@ after the pins were moved.
      - +0.189, +0.062
      - +0.189, +0.062
 
+Port budgets in the sign-off configuration
+------------------------------------------
+
+The revision's configuration first gave the sample inputs 3.9 ns and the
+stream outputs 4.0 ns as ``input_ns`` and ``output_ns`` entries of its own.
+The command binds, for each key, the first entry that matches a port and
+mode, and the included limits already hold entries for those ports in func
+mode. Three forms of the revision's budgets were run with ``--only sdc`` on
+a scratch copy of the configuration that reads the base constraints, each
+in its own folder. Every form failed only in shift mode, where the limits
+give those ports no entry. In func mode the base constraints' 3.0 and 3.4 ns
+passed each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision budgets given as
+     - ``input_delay/func``
+     - ``input_delay/shift``
+   * - ``input_ns`` and ``output_ns`` after the included limits
+     - pass at 3.0 ns
+     - fail
+   * - ``input_pct`` 52 and ``output_pct`` 53.3 of the 7.5 ns period
+     - pass at 3.0 ns
+     - fail
+   * - a file of ``input_ns`` entries included ahead of the limits
+     - pass at 3.0 ns
+     - fail
+
+.. code-block:: text
+
+   fail input_delay/shift: sample_data[0], sample_data[10], sample_data[11] and 14 more:
+        [0, 3] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.9)
+   fail output_delay/shift: meas_data[0], meas_data[10], meas_data[11] and 63 more:
+        [0, 3.4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
+
+The same selection on the revision's own constraints passed (23 of 23
+items). The command therefore can't hold the revision's func-mode budgets,
+and the pending row ``eco_port_budgets`` says so. The configuration keeps
+the shift-mode entries, which bind. ``make check-port-budgets REVISION=eco``
+stands in for func mode. It reads the revision's constraints after the
+clock tree, writes them back as the timer holds them, and holds every
+budgeted port's largest ``-max`` delay to its budget. On the revision it
+passes (176 ports), and read with the base constraints it fails on the 17
+sample inputs and the 66 stream outputs
+(``make check-port-budgets-fault``). Slack in the whole run is timed with
+the revision's constraints, so the tighter budgets are met whichever entry
+the sdc check binds.
+
 Equivalence and sign-off
 ------------------------
 
