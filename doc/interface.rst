@@ -347,15 +347,12 @@ AHB-Lite slave
 Only 32-bit transfers (``hsize`` = 2) are accepted. Every transfer to the core
 has wait states: the slave holds one transfer, passes it to ``clk_core`` by a
 four-phase request and acknowledge, and completes it when the acknowledge
-returns. A single access takes at most 10 ``hclk`` cycles from its address
-phase to its last data cycle, plus the wait for a free memory port on history
-and filter-state reads. A transfer that follows another at once waits until
-the previous acknowledge has fallen, and takes at most 13 ``hclk`` cycles. A
-write to a channel register or to ``CHANNEL_ENABLE`` can wait seven more
-``clk_core`` cycles while a tic is being written. Unaligned addresses get
-ERROR. An ERROR response is two cycles, the first with
-``hreadyout`` low. IDLE and BUSY transfers get a zero-wait OKAY. The outcomes
-are:
+returns. Access times are given below. History and filter-state reads add
+the wait for a free memory port, and a write to a channel register or to
+``CHANNEL_ENABLE`` can wait seven more ``clk_core`` cycles while a tic is
+being written. Unaligned addresses get ERROR. An ERROR response is two
+cycles, the first with ``hreadyout`` low. IDLE and BUSY transfers get a
+zero-wait OKAY. The outcomes are:
 
 ========================================================== =============
 Transfer                                                   Response
@@ -367,6 +364,63 @@ any transfer while ``BLOCK_STATUS.CORE_RESET`` is 1,       ERROR
 except reads of ``BLOCK_STATUS``
 all others                                                 OKAY
 ========================================================== =============
+
+Access time
+   The access time of a transfer is counted in ``hclk`` cycles from its
+   address phase to its last data cycle, both included. It follows from the
+   handshake and from the two flops of each synchronizer:
+
+   * The slave raises the request at the edge that ends a read's address
+     phase, and at the next edge for a write, which first takes ``hwdata``.
+   * The core starts the access at the third ``clk_core`` edge after the
+     request rises and, for a register, raises the acknowledge at the
+     fourth, 22.5 to 30 ns after the request.
+   * The slave raises ``hreadyout`` and lowers the request at the third
+     ``hclk`` edge after the acknowledge rises. Because the acknowledge rises
+     between the first and the second ``hclk`` edge after the request, this
+     is the fourth edge after the request.
+   * The acknowledge falls at the third ``clk_core`` edge after the request
+     falls, 15 to 22.5 ns later. The slave raises the next request no earlier
+     than the third ``hclk`` edge after that. This is the third edge after
+     ``hreadyout`` rose if the acknowledge fell within 15.15 ns of it, and
+     the fourth otherwise.
+
+   A transfer therefore waits for the previous acknowledge to fall when its
+   address phase comes soon after the previous transfer through the bridge.
+   The table gives the least and the most access time at each distance,
+   which is counted in ``hclk`` cycles from that transfer's last data cycle
+   to the address phase, 0 being the last data cycle itself. The figures
+   hold for register transfers that end with OKAY after a transfer that also
+   ended with OKAY, with no reset between them. ``BLOCK_STATUS`` reads and
+   the ERROR responses that the slave gives without the core do not pass
+   the bridge.
+
+   ============== ============ ============
+   Distance       Read         Write
+   ============== ============ ============
+   0              8 to 10      8 to 10
+   1              7 to 9       7 to 9
+   2              6 to 8       7 to 8
+   3 or more      6 to 7       7 to 8
+   ============== ============ ============
+
+   The most figures allow for the acknowledge being taken one ``hclk`` edge
+   late, since it can rise as little as 0.3 ns before the edge that takes it
+   (30 ns after the request, against two periods of 15.15 ns). Where it is
+   taken at the first edge after it rises, as in a zero-delay simulation, the
+   most is one cycle less.
+
+Bus time per candidate
+   A candidate takes 768 ``clk_core`` cycles (5,760 ns), which is 380 whole
+   ``hclk`` cycles, so software that keeps candidates back to back has 380
+   ``hclk`` cycles of bus time per candidate. For each candidate it writes
+   ``SCORER_CONTROL.START`` and the 18 ``PREDICTED`` words, reads the 12
+   ``SCORE`` words and clears ``IRQ_STATUS.CANDIDATE_DONE``, which is 32
+   transfers. By the table above, a transfer whose address phase comes at a
+   distance of at most 2 ends 7 to 9 ``hclk`` cycles after the previous
+   one.
+   The 32 transfers therefore take at most 288 ``hclk`` cycles, which leaves
+   92 for the software's response to ``irq``.
 
 Registers
 ---------

@@ -29,3 +29,5 @@ pordenone_bb_eco,power_mw,83.8969
 pordenone_bb_eco,setup_slack_ns,0.189625
 pordenone_bb_eco,synth_cells,57700
 pordenone_bb_eco,timed_endpoints,79939
+pordenone_bb,bench_bus_hclk_per_candidate,256
+pordenone_bb_eco,bench_bus_hclk_per_candidate,256

@@ -317,6 +317,16 @@ task automatic run_registers();
   end
   expected_hold = 1'b0;
 
+  // access times at each distance from the previous transfer; the clocks' phase moves by
+  // 0.15 ns an hclk cycle, and the offsets shift the phases that a sequence meets
+  for (int distance = 0; distance < 4; distance++)
+    for (int offset = 0; offset < 8; offset++) begin
+      repeat (offset)
+        hclk_step();
+      ahb_sequence(distance, 24);
+    end
+  report_access_times();
+
   // channel registers of every channel, all written before any is read
   for (int pass = 0; pass < 3; pass++) begin
     for (int c = 0; c < N; c++)

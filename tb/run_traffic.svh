@@ -27,6 +27,9 @@ task automatic run_workload();
   int first_rise;
   int last_rise;
   int measured;
+  int unsigned loop_start;
+  int slowest_loop = 0;
+  int bus_budget;
 
   watchdog_cycles = WORKLOAD_CYCLES + 20000;
   workload_length = load_stream("tests/cases/workload_stream.hex", workload_entries);
@@ -59,12 +62,15 @@ task automatic run_workload();
   ahb_write(ADDR_SCORER_CONTROL, 32'h1);
   while (core_cycle + 2 * CANDIDATE_CYCLES < end_cycle) begin
     wait_irq(2 * CANDIDATE_CYCLES);
+    loop_start = hclk_cycle;
     candidates++;
     ahb_write(ADDR_SCORER_CONTROL, 32'h1);
     ahb_write(ADDR_IRQ_STATUS, 32'h2);
     for (int s = 0; s < NUM_SLOTS; s++)
       ahb_read(score_address(s), data);
     write_all_predicted();
+    if (int'(hclk_cycle - loop_start) > slowest_loop)
+      slowest_loop = int'(hclk_cycle - loop_start);
   end
   while (core_cycle < end_cycle)
     core_wait(16);
@@ -103,6 +109,16 @@ task automatic run_workload();
   $display("FIGURE dump_cycles %0d", data[7:0]);
   if (data[7:0] == 0 || data[7:0] > 64)
     fail($sformatf("DUMP_CYCLES longest %0d", data[7:0]));
+
+  // software's bus time for one candidate, from the interrupt to its last PREDICTED write
+  bus_budget = int'($floor(CANDIDATE_CYCLES * core_period_ns / HCLK_PERIOD_NS));
+  $display("FIGURE bus_hclk_per_candidate %0d", slowest_loop);
+  $display("bus budget per candidate %0d hclk cycles, slowest of %0d candidates %0d", bus_budget,
+           candidates, slowest_loop);
+  if (slowest_loop == 0 || slowest_loop > bus_budget)
+    fail($sformatf("software took %0d hclk cycles for a candidate, budget %0d", slowest_loop,
+                   bus_budget));
+  report_access_times();
 endtask
 
 task automatic run_idle();
