@@ -38,7 +38,7 @@ CHECK_CORNERS := slow typ fast
 MAX_INSERTION_NS := 3.0
 MAX_SKEW_NS := 0.6
 
-.PHONY: checks check-port-budgets check-port-budgets-fault check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
+.PHONY: checks check-bench-fault check-port-budgets check-port-budgets-fault check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
     check-faults check-idle-power-fault check-idle-power-simulated check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
 # the floorplan and pin sides of the revision
@@ -145,6 +145,24 @@ check-port-budgets-fault:
 	@! $(CHECK_MAKE) check-port-budgets REVISION=eco PORT_BUDGETS_NAME=port_budgets_fault PORT_BUDGETS_SDC=constraints/pordenone_bb.sdc
 	@grep '^FAIL sample_data\[0\]: input delay 3.0' build/checks/eco/port_budgets_fault.log
 
+# the bench's bus timing must reject a slave whose acknowledge passes one more flop (registers run)
+# and one whose acknowledge passes four more (workload run, past the bus budget)
+BENCH_FAULTS := ahb_slave_late_acknowledge:registers ahb_slave_slow_acknowledge:workload
+BENCH_FILES := $(addprefix -v ,$(CELL_LIBRARY_MODELS) $(MEMORY_MODELS)) -I rtl -I tb -I . tb/pordenone_bb_tb.sv
+
+check-bench-fault:
+	@mkdir -p $(CHECKS)/bench_fault
+	@for fault in $(BENCH_FAULTS); do \
+	    name=$${fault%%:*}; run=$${fault#*:}; \
+	    $(SIMULATE_FOUR_STATE) --timescale 1ns/1ps --top pordenone_bb_tb \
+	        $(subst rtl/ahb_slave.sv,tests/cases/$$name.sv,$(CHECK_RTL)) $(BENCH_FILES) +test=$$run \
+	        > $(CHECKS)/bench_fault/$$name.log 2>&1; status=$$?; \
+	    if grep -q '^BENCH PASS' $(CHECKS)/bench_fault/$$name.log || ! grep -q '^BENCH FAIL' $(CHECKS)/bench_fault/$$name.log; then \
+	        echo "FAIL bench did not fail with $$name (status $$status)"; exit 1; \
+	    fi; \
+	    echo "PASS bench fails with $$name:$$(grep -m 1 ' FAIL \[' $(CHECKS)/bench_fault/$$name.log)"; \
+	done
+
 # utilization and clock gating
 TARGETS_NAME ?= targets
 
@@ -177,4 +195,4 @@ check-clock-tree-fault:
 check-targets-fault:
 	@! CHECK_CHANGE=tests/cases/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
 
-check-faults: $(CHECK_FLOORPLAN)-fault check-port-budgets-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+check-faults: check-bench-fault $(CHECK_FLOORPLAN)-fault check-port-budgets-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
