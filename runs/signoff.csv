@@ -1,4 +1,5 @@
 name,figure,value
+pordenone_bb,bench_bus_hclk_per_candidate,256
 pordenone_bb,bench_candidate_cycles,768
 pordenone_bb,bench_dump_cycles,43
 pordenone_bb,cell_area_um2,1.47284e+06
@@ -14,6 +15,7 @@ pordenone_bb,setup_slack_ns,0.189626
 pordenone_bb,synth_cells,57700
 pordenone_bb,timed_endpoints,79939
 pordenone_bb,wire_length_um,6.51824e+06
+pordenone_bb_eco,bench_bus_hclk_per_candidate,256
 pordenone_bb_eco,bench_candidate_cycles,768
 pordenone_bb_eco,bench_dump_cycles,43
 pordenone_bb_eco,cell_area_um2,1.47292e+06
@@ -29,5 +31,4 @@ pordenone_bb_eco,power_mw,83.8969
 pordenone_bb_eco,setup_slack_ns,0.189625
 pordenone_bb_eco,synth_cells,57700
 pordenone_bb_eco,timed_endpoints,79939
-pordenone_bb,bench_bus_hclk_per_candidate,256
-pordenone_bb_eco,bench_bus_hclk_per_candidate,256
+pordenone_bb_eco,wire_length_um,6.54453e+06
