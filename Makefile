@@ -133,14 +133,16 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/$(1) \
     > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
 
-signoff: final eco eco-views
+signoff: final eco eco-views build/checks/cells/stdcell_models.v
 	@mkdir -p build/signoff
 	@rm -f build/signoff/*.status
 	@date -u +"%F %T sign-off runs start"
 	@{ $(call SIGNOFF_RUN,$(TOP)); } & { $(call SIGNOFF_RUN,$(TOP)_eco); } & wait
 	@date -u +"%F %T sign-off runs end"
-	@$(MAKE) --no-print-directory checks REVISION=base > build/signoff/checks_base.log 2>&1; echo $$? > build/signoff/checks_base.status & \
-	$(MAKE) --no-print-directory checks REVISION=eco > build/signoff/checks_eco.log 2>&1; echo $$? > build/signoff/checks_eco.status & \
+	@for revision in base eco; do \
+	    { $(MAKE) --no-print-directory checks REVISION=$$revision > build/signoff/checks_$$revision.log 2>&1; \
+	    echo $$? > build/signoff/checks_$$revision.status; } & \
+	done; \
 	wait
 	@date -u +"%F %T checks end"
 	@for run in $(TOP) $(TOP)_eco; do tail -n 1 build/signoff/$$run.log; done
