@@ -10,9 +10,12 @@ order, and tightens the sample input and stream output budgets. Every other
 pin, the power grid and the clock tree are the same in both. The top uses the
 revision that matches its own floorplan revision.
 
-The base revision is signed off. The ECO revision passed every group of the
-sign-off command in runs of selected groups, but has not had a whole run, so
-it is not signed off (see Estimates and items not checked).
+Both revisions are signed off: their whole sign-off runs, made side by side
+by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS (Whole
+sign-off runs, Both revisions from a clean checkout). In func mode the
+sign-off command holds the ECO revision's sample inputs and stream outputs to
+the base budgets. The project's port budget check holds them to the ECO
+budgets (see Estimates and items not checked).
 
 Outline and layers
 ------------------
@@ -169,14 +172,14 @@ arrival, so these figures are given for each corner:
 
 Insertion delay and skew are from the project's clock tree check
 (``make check-clock-tree``) on the routed base with the sign-off command's
-parasitics (Whole sign-off runs, Third run), against the limits of 3.0 ns and
+parasitics (Whole sign-off runs, Both revisions from a clean checkout), against the limits of 3.0 ns and
 0.6 ns. The latest sink at every corner is the clock pin of
 ``u_history.h[0].s[1]``. The mean register arrival is the value from which the
 port budgets count. It was read with the sign-off command's SDC helper
 (``mean_clock_arrival clk_core``) on the routed base with the views'
 parasitics. The port skew of the registers on port paths is 0.132 ns at the
 slow corner (figure ``port_skew_ns`` of the sign-off clocks check, Whole
-sign-off runs, Third run). The ECO changed no clock net or clock cell (I/O
+sign-off runs, Both revisions from a clean checkout). The ECO changed no clock net or clock cell (I/O
 ECO revision, Cause and fix), so the figures hold for both revisions.
 
 The Liberty models carry the clock tree inside the block as
@@ -314,7 +317,7 @@ with both clocks at 25 MHz (40 ns) and in phase, and budgets of 10 ns on
 
 The lengths are from the project's scan shift simulation of the routed base,
 in which every chain shifts exactly (``make check-scan-shift``, Whole sign-off
-runs, Third run). The ECO added, removed and moved no register.
+runs, Both revisions from a clean checkout). The ECO added, removed and moved no register.
 
 Views and constraints
 ---------------------
@@ -414,9 +417,11 @@ Estimates and items not checked
   been used in a top-level run.
 - IR drop is static. Current density and dynamic drop are not analysed.
 - Density is not checked, and the block has no metal fill.
-- The ECO revision has had no whole sign-off run, so it is not signed off.
-  The clock tree and scan shift checks ran on the base layout only, and the
-  ECO changed neither.
+- The sign-off command binds the base revision's port budgets in func mode
+  for the ECO revision too (3.0 ns in, 3.4 ns out), so its sdc check does not
+  hold the ECO constraints to 3.9 and 4.0 ns. ``make check-port-budgets
+  REVISION=eco`` does, and the slack is timed with the ECO constraints (I/O
+  ECO revision, Port budgets in the sign-off configuration).
 
 Pin order
 ---------

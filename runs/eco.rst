@@ -49,11 +49,12 @@ it ran on every ECO, its last pass resized four of the base layout's port
 buffers (``sg13g2_buf_1`` to ``sg13g2_buf_2``) on sample paths with 0.53 ns
 of slack at the placement estimate, which no budget asked for.
 
-The one antenna diode of the old west routes was removed, because it would
-have drawn its net back to the west edge. The router's antenna repair then
-put 16 diodes on the new routes and moved some of its own decap fill. Every
-clock net kept its cells, places and sinks, and detailed routing ended with
-no violation.
+The antenna diode of the old west routes was moved to the new routes, since
+in place it would have drawn its net back to the west edge. The router's
+antenna repair then put 14 diodes on the new routes and moved some of its own
+decap fill. Every clock net kept its cells, places and sinks, and detailed
+routing ended with no violation. The figures are those of the ECO that
+``make signoff`` built at commit 87737dc (``build/pordenone_bb_eco/eco.log``).
 
 .. code-block:: text
 
@@ -61,11 +62,46 @@ no violation.
    nets routed again: 17
    detailed route: 0 violations
    clock tree: 0 nets changed
-   cells added, resized or moved: 29
+   cells added: 22
+   cells resized: 1
+   cells moved: 4
+   cells removed: 4
+   cells added, resized or moved: 27
 
-The script's count of 29 covers physical cells only (diodes and the router's
-decap fill). Sign-off compares the netlists and finds no cell added, resized
-or moved.
+The 400-cell bound holds under either count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Added
+     - Resized
+     - Moved
+     - Removed
+   * - Logic cells (sign-off ``eco_cells``)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Antenna diodes (``sg13g2_antennanp``)
+     - 14
+     - 0
+     - 1
+     - 0
+   * - Decap fill (``sg13g2_decap_4``, ``sg13g2_decap_8``)
+     - 8
+     - 1
+     - 3
+     - 4
+   * - Total counted against 400
+     - 22
+     - 1
+     - 4
+     - not counted
+
+Sign-off compares the netlists and counts no cell added, resized or moved
+(``eco_cells`` = 0 in the whole run). The script counts the physical cells
+as well, 27 in all.
 
 Timing
 ------
@@ -187,6 +223,16 @@ routing group, so the revision has no recorded wire length.
 The slew and capacitance misses that an earlier base layout left on three
 pins (none on a sample net) are gone with the base layout's repair on routed
 wires.
+
+Whole run
+---------
+
+``make signoff`` at commit 87737dc rebuilt the ECO from the rebuilt base
+layout and ran the revision's whole sign-off run beside the base's. It ended
+in SIGNOFF PASS with 29 groups passing, DRC and LVS included, and wrote the
+revision's figures, the wire length among them, to ``runs/signoff.csv``
+(``runs/signoff.rst``, Both revisions from a clean checkout). The project's
+checks ran on the ECO layout in the same ``make signoff``.
 
 Not checked
 -----------
