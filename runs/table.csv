@@ -29,3 +29,10 @@ third_route,detailed route and GDS,0.127,0.000,0.062,3498,0,2359212,port buffers
 fourth_route,detailed route and GDS,0.189,0.000,0.062,3577,0,2361931,memory buffers by latency; sign-off slack passed in both modes; 2 pins over slew and 1 over capacitance
 fifth_route,detailed route and GDS,0.582,0.000,0.062,3577,0,2361957,repair on routed wires; sign-off slack electrical and clocks passed (setup +0.190 and hold +0.085 ns)
 signoff_first,whole sign-off (drc running),0.190,0.000,0.085,3577,0,2361957,routed base; structure crossings equiv rtl failed and were mended (runs/signoff.rst); lvs ir routing antenna power pass
+signoff_second,whole sign-off,0.190,0.000,0.085,3577,0,2361957,base rebuilt at b44aef6 (same DEF); every group passed; failed only on the emptied pending row for drc
+signoff_third,whole sign-off,0.190,0.000,0.085,3577,0,2361957,base at 8109681; SIGNOFF PASS 30 passed
+eco_selections,sign-off in selections,0.190,0.000,0.085,,0,,ECO on the base of b44aef6; every group passed in three selections; record lacked the revision's rows
+make_signoff_base,whole sign-off (make signoff),0.190,0.000,0.085,3577,0,2361957,clean checkout of 87737dc; DEF 9d22023b; SIGNOFF PASS 28 passed; lock not applicable in the clone
+make_signoff_eco,whole sign-off (make signoff),0.190,0.000,0.085,,0,,ECO of the same make signoff; DEF 1e0f6735; SIGNOFF PASS 29 passed; eco_cells 0 and 27 physical cells
+release_base,release sign-off,0.190,0.000,0.085,3577,0,2361957,--release at 6c8ea1d on the make signoff layout; SIGNOFF PASS 30 passed; extra DRC rule sets left out by the command
+release_eco,release sign-off,0.190,0.000,0.085,,0,,--release at cf86a80 on the make signoff layout; SIGNOFF PASS 31 passed
