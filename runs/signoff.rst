@@ -1,6 +1,164 @@
 Whole sign-off runs
 ===================
 
+Both revisions from a clean checkout
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 RECORD=1`` ran once in a fresh
+clone of commit 87737dc with an empty ``build/``. It rebuilt the base
+layout and the ECO revision with their views in 7 minutes, then ran the two
+whole sign-off runs side by side for 2 hours 7 minutes (03:59 to 06:06 UTC),
+then the project's checks on each layout. Both runs ended in SIGNOFF PASS.
+The clone had no specification lock beside it, so the lock item was not
+applicable there. ``signoff lock`` in the project passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - DEF hash
+     - Verdict
+   * - base
+     - ``9d22023b``, the same as the earlier signed-off layout
+     - SIGNOFF PASS pordenone_bb: 28 passed
+   * - ECO
+     - ``1e0f6735``
+     - SIGNOFF PASS pordenone_bb_eco: 29 passed
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 757 s
+   PASS  clocks       16 of 16 items passed, 1116 s
+   PASS  lvs          11 of 11 items passed, 2018 s
+   PASS  ir           2 of 2 items passed, 2697 s
+   PASS  drc          3 of 3 items passed, 7470 s
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pordenone_bb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   PASS  slack        42 of 42 items passed, 810 s
+   PASS  frozen       5 of 5 items passed, 906 s
+           note: pins: frozen.except allows 17 changes
+   PASS  lvs          11 of 11 items passed, 2572 s
+   PASS  drc          3 of 3 items passed, 7586 s
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pordenone_bb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack of each mode and corner (ns; TNS is 0 everywhere)
+   :header-rows: 1
+
+   * - Revision, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - base, ``func``
+     - +0.190
+     - +2.733
+     - +3.223
+     - +0.162
+     - +0.111
+     - +0.085
+   * - base, ``shift``
+     - +1.922
+     - +4.089
+     - +5.345
+     - +0.162
+     - +0.111
+     - +0.085
+   * - ECO, ``func``
+     - +0.190
+     - +2.054
+     - +2.524
+     - +0.162
+     - +0.111
+     - +0.085
+   * - ECO, ``shift``
+     - +1.922
+     - +4.089
+     - +5.345
+     - +0.162
+     - +0.111
+     - +0.085
+
+The worst setup path of both revisions runs from
+``u_regs.access_address[7]`` to ``u_regs.bridge_rdata[18]`` at the slow
+corner. At the typical and fast corners the ECO's worst path is
+``sample_valid`` to ``u_intake.capture_valid``, the long south-edge route
+against the 3.9 ns budget. The worst hold path of both is a history memory
+address. Static IR drop is 0.52 mV on ``VDD`` (0.04%) and 0.29 mV on
+``VSS`` (0.02%) in both. The command's clock figures are 2.24 ns of mean
+latency, 0.287 ns of skew and 0.132 ns of port skew at the slow corner, and
+73 ps of clock slew at the typical corner, in both revisions. The ECO's
+``eco_cells`` is 0: the command's netlist comparison finds no cell added,
+resized or moved. The revision's physical changes are in ``runs/eco.rst``.
+
+The project's checks of the same ``make signoff``, on each layout with the
+run's own parasitics:
+
+.. code-block:: text
+
+   base: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   base: PASS xprop: 0 cycles with an unknown control output
+   base: PASS clock_tree: insertion 2.445 ns (limit 3.0), skew 0.293 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   base: PASS idle_power: 2.98% of full load (idle 2.052 mW, workload 68.789 mW, limit 15%)
+   base: PASS idle_power: idle 1.7615 mW against full load 61.0046 mW, 2.9% (limit 15%), route with sign-off parasitics
+   base: PASS targets: floorplan: floorplan utilization 52.07%, ...; route: route utilization 56.86%, ...
+   eco: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   eco: PASS xprop: 0 cycles with an unknown control output
+   eco: PASS clock_tree: insertion 2.446 ns (limit 3.0), skew 0.293 ns (limit 0.6), 3 of 3 corners, eco, sign-off parasitics
+   eco: PASS idle_power: 2.98% of full load (idle 2.052 mW, workload 68.790 mW, limit 15%)
+   eco: PASS idle_power: idle 1.7612 mW against full load 61.0056 mW, 2.9% (limit 15%), eco with sign-off parasitics
+   eco: PASS targets: floorplan: floorplan utilization 52.07%, ...; eco: eco utilization 56.86%, ...
+
+The floorplan check passed on both, on the base's placed database and on the
+ECO's routed one with the revision's pin sides (sample pins at x = 1176.86
+to 1361.18 um, inside the middle 200 um of the south edge, and every other
+pin where the base has it). The four-state run reads the RTL, which the ECO
+does not change, so it is the same run for both. The port budget check came
+after this ``make signoff`` and ran on the same layouts at commit 647c059:
+176 ports of each revision, none below its func-mode budget, and its fault
+run on the ECO with the base constraints failed as it must.
+
+.. list-table:: Clock tree of every ``clk_core`` sink, 12,422 with the SRAM clocks (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Base insertion
+     - Base skew
+     - ECO insertion
+     - ECO skew
+   * - slow
+     - 2.151 to 2.445
+     - 0.293
+     - 2.152 to 2.446
+     - 0.293
+   * - typ
+     - 1.372 to 1.567
+     - 0.195
+     - 1.373 to 1.567
+     - 0.195
+   * - fast
+     - 0.918 to 1.062
+     - 0.143
+     - 0.918 to 1.062
+     - 0.143
+
+The ECO changed no clock net or clock cell. Its insertion differs from the
+base's by 1 ps at most, from the parasitics extracted afresh around the
+rerouted sample nets.
+
+``make signoff`` took 3 hours 25 minutes. The two revisions' checks ran one
+after the other here, because the shell put only their status writes in the
+background. The rule now runs them side by side, which saves about 50
+minutes.
+
+
 The base layout of commit b44aef6 went through three whole runs of the
 sign-off command (``signoff run signoff/pordenone_bb.toml``). The layout is
 the same in all three: ``make final`` rebuilt it from the committed files
