@@ -175,7 +175,7 @@ Insertion delay and skew are from the project's clock tree check
 parasitics (Whole sign-off runs, Both revisions from a clean checkout), against the limits of 3.0 ns and
 0.6 ns. The latest sink at every corner is the clock pin of
 ``u_history.h[0].s[1]``. The mean register arrival is the value from which the
-port budgets count. It was read with the sign-off command's SDC helper
+port budgets count. It was read with the sign-off command's SDC procedures
 (``mean_clock_arrival clk_core``) on the routed base with the views'
 parasitics. The port skew of the registers on port paths is 0.132 ns at the
 slow corner (figure ``port_skew_ns`` of the sign-off clocks check, Whole
@@ -360,7 +360,7 @@ The constraints of the ECO revision are those of the base with the sample and
 stream budgets replaced. The copy in the views takes in the base file, so
 that it stands alone. The mode is chosen by the environment variable
 ``TIMING_MODE`` (``func``, the default, or ``shift``). The constraints source
-the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which finds the
+the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which finds the
 reference register of the budgets. The driving cells are left out when the
 Tcl variable ``timing_view`` is 1, as for the models.
 
