@@ -180,6 +180,21 @@ sample inputs and the 66 stream outputs
 the revision's constraints, so the tighter budgets are met whichever entry
 the sdc check binds.
 
+The first form was run again with the installed command at version 1.6d
+(``--only sdc -j 2``, 1,210 s, on the ECO layout that commit bce8919 builds,
+read with the base constraints). It failed in the same two items, in shift
+mode alone, and passed func mode at 3.0 and 3.4 ns, so the pending row
+stands:
+
+.. code-block:: text
+
+   FAIL  sdc          21 of 23 items passed, 1210 s
+           fail input_delay/shift: sample_data[0], sample_data[10], sample_data[11] and 14 more: [0, 3] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.9)
+           fail output_delay/shift: meas_data[0], meas_data[10], meas_data[11] and 63 more: [0, 3.4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
+
+The run's figures hold no port delay either, so the revision's budgets
+can't be given as a goal of its configuration.
+
 Equivalence and sign-off
 ------------------------
 
