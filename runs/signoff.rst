@@ -4,13 +4,15 @@ Whole sign-off runs
 Both revisions from a clean checkout
 ------------------------------------
 
-``make signoff THREADS=8 SIGNOFF_JOBS=6 RECORD=1`` ran once in a fresh
-clone of commit 87737dc with an empty ``build/``. It rebuilt the base
-layout and the ECO revision with their views in 7 minutes, then ran the two
-whole sign-off runs side by side for 2 hours 7 minutes (03:59 to 06:06 UTC),
-then the project's checks on each layout. Both runs ended in SIGNOFF PASS.
-The clone had no specification lock beside it, so the lock item was not
-applicable there. ``signoff lock`` in the project passes.
+``make signoff THREADS=8 SIGNOFF_JOBS=6 RECORD=1`` ran in a fresh clone of
+commit 580ce79 with an empty ``build/`` and the specification's lock beside
+it, from 09:34:52 to 12:27:20 UTC on 2026-12-21 (2 hours 52 minutes). It
+rebuilt the base layout and the ECO revision with their views in 8 minutes,
+ran the two whole sign-off runs side by side for 2 hours 16 minutes (09:43 to
+11:59 UTC), then the project's checks of both layouts side by side for 28
+minutes. Both runs ended in SIGNOFF PASS, with the lock item passed. The
+figures that ``--record`` wrote are the committed ``runs/signoff.csv``
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -19,33 +21,40 @@ applicable there. ``signoff lock`` in the project passes.
      - DEF hash
      - Verdict
    * - base
-     - ``9d22023b``, the same as the earlier signed-off layout
-     - SIGNOFF PASS pordenone_bb: 28 passed
+     - ``9d22023b``, the same as every earlier signed-off base layout
+     - SIGNOFF PASS pordenone_bb: 29 passed
    * - ECO
-     - ``1e0f6735``
-     - SIGNOFF PASS pordenone_bb_eco: 29 passed
+     - ``1e0f6735``, the same as the earlier signed-off ECO layout
+     - SIGNOFF PASS pordenone_bb_eco: 30 passed
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 757 s
-   PASS  clocks       16 of 16 items passed, 1116 s
-   PASS  lvs          11 of 11 items passed, 2018 s
-   PASS  ir           2 of 2 items passed, 2697 s
-   PASS  drc          3 of 3 items passed, 7470 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 807 s
+   PASS  clocks       16 of 16 items passed, 1468 s
+   PASS  lvs          11 of 11 items passed, 2891 s
+   PASS  ir           2 of 2 items passed, 3035 s
+   PASS  drc          3 of 3 items passed, 7406 s
            note: density was not checked
    PASS  goals        3 of 3 items passed, 0 s
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS pordenone_bb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pordenone_bb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-   PASS  slack        42 of 42 items passed, 810 s
-   PASS  frozen       5 of 5 items passed, 906 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 841 s
+   PASS  sdc          23 of 23 items passed, 1376 s
+   PASS  frozen       5 of 5 items passed, 1723 s
            note: pins: frozen.except allows 17 changes
-   PASS  lvs          11 of 11 items passed, 2572 s
-   PASS  drc          3 of 3 items passed, 7586 s
+   PASS  lvs          11 of 11 items passed, 2965 s
+   PASS  drc          3 of 3 items passed, 7943 s
            note: density was not checked
    PASS  goals        4 of 4 items passed, 0 s
-   N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS pordenone_bb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pordenone_bb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The first ``make signoff`` from a clean checkout, of commit 87737dc, gave the
+same DEF hashes and verdicts (28 and 29 passed; its clone had no lock beside
+it, so the lock item was not applicable) and the same figures.
 
 .. list-table:: Worst slack of each mode and corner (ns; TNS is 0 everywhere)
    :header-rows: 1
@@ -109,21 +118,24 @@ run's own parasitics:
    base: PASS idle_power: 2.98% of full load (idle 2.052 mW, workload 68.789 mW, limit 15%)
    base: PASS idle_power: idle 1.7615 mW against full load 61.0046 mW, 2.9% (limit 15%), route with sign-off parasitics
    base: PASS targets: floorplan: floorplan utilization 52.07%, ...; route: route utilization 56.86%, ...
+   base: PASS port_budgets: 176 ports of the base revision, 0 below their func-mode budget
    eco: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
    eco: PASS xprop: 0 cycles with an unknown control output
    eco: PASS clock_tree: insertion 2.446 ns (limit 3.0), skew 0.293 ns (limit 0.6), 3 of 3 corners, eco, sign-off parasitics
    eco: PASS idle_power: 2.98% of full load (idle 2.052 mW, workload 68.790 mW, limit 15%)
    eco: PASS idle_power: idle 1.7612 mW against full load 61.0056 mW, 2.9% (limit 15%), eco with sign-off parasitics
    eco: PASS targets: floorplan: floorplan utilization 52.07%, ...; eco: eco utilization 56.86%, ...
+   eco: PASS port_budgets: 176 ports of the eco revision, 0 below their func-mode budget
 
 The floorplan check passed on both, on the base's placed database and on the
 ECO's routed one with the revision's pin sides (sample pins at x = 1176.86
 to 1361.18 um, inside the middle 200 um of the south edge, and every other
 pin where the base has it). The four-state run reads the RTL, which the ECO
-does not change, so it is the same run for both. The port budget check came
-after this ``make signoff`` and ran on the same layouts at commit 647c059:
-176 ports of each revision, none below its func-mode budget, and its fault
-run on the ECO with the base constraints failed as it must.
+does not change, so it is the same run for both. The port budget check holds
+each revision's 176 ports to that revision's func-mode budgets (the ECO's
+sample inputs to 3.9 ns and stream outputs to 4.0 ns); its fault run on the
+ECO with the base constraints, which this ``make signoff`` does not run,
+failed as it must at commit 647c059 (``make check-port-budgets-fault``).
 
 .. list-table:: Clock tree of every ``clk_core`` sink, 12,422 with the SRAM clocks (ns)
    :header-rows: 1
@@ -153,10 +165,9 @@ The ECO changed no clock net or clock cell. Its insertion differs from the
 base's by 1 ps at most, from the parasitics extracted afresh around the
 rerouted sample nets.
 
-``make signoff`` took 3 hours 25 minutes. The two revisions' checks ran one
-after the other here, because the shell put only their status writes in the
-background. The rule now runs them side by side, which saves about 50
-minutes.
+``make signoff`` of commit 87737dc took 3 hours 25 minutes, with the two
+revisions' checks one after the other; the rule now runs them side by side,
+and the run of commit 580ce79 took 2 hours 52 minutes.
 
 
 The base layout of commit b44aef6 went through three whole runs of the

@@ -36,3 +36,7 @@ make_signoff_base,whole sign-off (make signoff),0.190,0.000,0.085,3577,0,2361957
 make_signoff_eco,whole sign-off (make signoff),0.190,0.000,0.085,,0,,ECO of the same make signoff; DEF 1e0f6735; SIGNOFF PASS 29 passed; eco_cells 0 and 27 physical cells
 release_base,release sign-off,0.190,0.000,0.085,3577,0,2361957,--release at 6c8ea1d on the make signoff layout; SIGNOFF PASS 30 passed; extra DRC rule sets left out by the command
 release_eco,release sign-off,0.190,0.000,0.085,,0,,--release at cf86a80 on the make signoff layout; SIGNOFF PASS 31 passed
+make_signoff_580ce79_base,whole sign-off (make signoff),0.190,0.000,0.085,3577,0,2361957,clean checkout of the release commit 580ce79 with the lock beside it; DEF 9d22023b; SIGNOFF PASS 29 passed
+make_signoff_580ce79_eco,whole sign-off (make signoff),0.190,0.000,0.085,,0,,ECO of the same make signoff; DEF 1e0f6735; SIGNOFF PASS 30 passed; eco_cells 0
+release_580ce79_base,release sign-off,0.190,0.000,0.085,3577,0,2361957,release 1.0: --release -j 5 at 580ce79 on that make signoff layout; SIGNOFF PASS 30 passed; 47 minutes
+release_580ce79_eco,release sign-off,0.190,0.000,0.085,,0,,release 1.0: --release -j 5 at 580ce79 on that make signoff layout; SIGNOFF PASS 31 passed; 52 minutes
