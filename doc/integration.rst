@@ -195,7 +195,7 @@ Port budgets
 
 Input and output delays count from the mean clock arrival at the block's
 registers. The budgets are the time that the top may use outside the block
-(plan, Port budgets). The Liberty figures are read from the revision's slow
+(plan, Port budgets). The Liberty figures are read from the revision's func slow
 model at 0.1 ns clock and data transition and 10 fF outside load, worst over
 the ports and over rise and fall. The slack is that of the block's own timing
 with the revision's SDC and the views' slow SPEF, without input drivers, at
@@ -325,11 +325,14 @@ Views and constraints
 ``make views`` builds the base revision's views into
 ``build/pordenone_bb/views`` from the routed database, and ``make eco-views``
 builds the ECO revision's into ``build/pordenone_bb_eco/views`` from the ECO
-database, building the layouts first where needed. Each timing corner is
-written by the router in a session of its own, so that no corner takes
-another's delays, and the rules rerun only when the content of their inputs
-changes. With two corners side by side at two threads each, the base views
-took 1 minute 8 seconds and the ECO views 1 minute 19 seconds.
+database, building the layouts first where needed. Each timing view, one for
+each mode and corner, is written by the router in a session of its own, so
+that no corner takes another's delays and no mode another's case analysis,
+and the rules rerun only when the content of their inputs changes. The func
+session of a corner extracts the SPEF, and the shift session of the same
+corner reads it. At one thread, one session at a time, the twelve timing
+sessions of both revisions with their SDC and pin files took 8 minutes
+14 seconds.
 ``make pin-order-doc`` writes the pin tables of this document again.
 
 .. list-table::
@@ -345,10 +348,14 @@ took 1 minute 8 seconds and the ECO views 1 minute 19 seconds.
    * - ``pordenone_bb.lef``
      - the abstract: outline, pins with their antenna data, obstructions on
        Metal1 to TopMetal1
-   * - ``pordenone_bb_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``pordenone_bb_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``
      - one Liberty model for each corner, in mode ``func``
+   * - ``pordenone_bb_shift_slow.lib``, ``_shift_typ.lib``,
+       ``_shift_fast.lib``
+     - one Liberty model for each corner, in mode ``shift``
    * - ``pordenone_bb_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics of the routed wires for each corner
+     - parasitics of the routed wires for each corner, the same in both
+       modes
    * - ``pordenone_bb.sdc``
      - the revision's constraints, both modes
    * - ``pordenone_bb.pins``
@@ -363,6 +370,36 @@ that it stands alone. The mode is chosen by the environment variable
 the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which finds the
 reference register of the budgets. The driving cells are left out when the
 Tcl variable ``timing_view`` is 1, as for the models.
+
+Each Liberty model serves one mode and one corner, and goes with the
+revision's SDC read in the same mode and the SPEF of the same corner:
+
+.. list-table:: Modes of the views
+   :header-rows: 1
+
+   * - Models
+     - Serve
+     - SDC mode
+     - Case analysis in the models
+   * - ``pordenone_bb_func_{slow,typ,fast}.lib``
+     - mission timing of the top: ``clk_core`` at 133 MHz, ``hclk`` at
+       66 MHz
+     - ``TIMING_MODE=func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``pordenone_bb_shift_{slow,typ,fast}.lib``
+     - scan timing of the top: both clocks at 25 MHz from the tester, the
+       chains' ``scan_in`` and ``scan_out`` arcs and ``scan_en``
+     - ``TIMING_MODE=shift``
+     - ``test_mode`` = 1; ``scan_en`` free
+
+The shift SDC holds ``scan_en`` at 1. The shift models lift that case
+analysis, so that ``scan_en``, which the top drives high to shift and low for
+the capture cycle, has setup and hold arcs to ``clk_core`` and ``hclk``. The
+chain ports' budgets are the SDC's: 10 ns in and out for ``scan_in``,
+``scan_out`` and ``scan_en`` in shift mode. In func mode ``scan_in`` and
+``scan_out`` keep an ordinary 3.0 ns budget so that the first and last
+register of each chain stay constrained. The slow corner is the one for setup
+at the top, and the fast corner the one for hold.
 
 .. list-table:: Corners of the views
    :header-rows: 1
@@ -410,13 +447,13 @@ Estimates and items not checked
 - The SPEF corners are the sign-off command's scaling of one extraction, not
   separate extractions. The kit also ships minimum and maximum rule files,
   which neither sign-off nor the views use.
-- The models cover mode ``func`` only. Shift timing at the top needs the
-  netlist and SPEF, or views written in mode ``shift``, which are not built.
 - The models were checked against the block's own timing at the sample and
   stream ports (the slack agrees to 1 ps for the sample setup), but have not
   been used in a top-level run.
 - IR drop is static. Current density and dynamic drop are not analysed.
 - Density is not checked, and the block has no metal fill.
+- The shift models have not been used in a top-level scan run. They were read
+  for the ``scan_en``, ``scan_in`` and ``scan_out`` arcs alone.
 - The sign-off command binds the base revision's port budgets in func mode
   for the ECO revision too (3.0 ns in, 3.4 ns out), so its sdc check does not
   hold the ECO constraints to 3.9 and 4.0 ns. ``make check-port-budgets

@@ -1,5 +1,7 @@
 VIEW_CORNERS := slow typ fast
-view_files = $(addprefix $(1)/views/$(TOP),.gds .v .lef .sdc .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_MODES := func shift
+view_files = $(addprefix $(1)/views/$(TOP),.gds .v .lef .sdc .pins \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).spef $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).lib)))
 
 .PHONY: views eco-views pin-order-doc
 
@@ -7,8 +9,8 @@ views: $(call view_files,$(BUILD))
 eco-views: $(call view_files,$(ECO_BUILD))
 
 # hand-off views of one revision
-# $(1) build folder, $(2) its layout stage, $(3) its constraints. The timing views take a session each and
-# rerun when the content of their inputs changes.
+# $(1) build folder, $(2) its layout stage, $(3) its constraints. The timing views take a session for each
+# mode and corner, and rerun when the content of their inputs changes.
 define revision_views
 $(1)/views/$(TOP).gds: $(1)/$(TOP).gds
 	@mkdir -p $$(@D)
@@ -35,12 +37,17 @@ $(1)/views/$(TOP).lef: $(1)/views/abstract.stamp
 	BUILD_DIR=$(1) VIEW_STAGE=$(2) $$(RUN_LAYOUT) flow/abstract_view.tcl > $(1)/views/abstract.log 2>&1 || \
 	    { tail -20 $(1)/views/abstract.log; exit 1; }
 
-$(VIEW_CORNERS:%=$(1)/views/%.stamp): $(1)/$(2).odb FORCE
+# a corner's func session extracts its SPEF, and its shift session reads that SPEF
+$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(1)/views/$(mode)_%.stamp)): $(1)/$(2).odb FORCE
 	$$(call stamp,$$(basename $$(@F)),$(1)/$(2).odb flow/views.tcl flow/settings.tcl $(3) $(SDC))
 
-$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/views/%.stamp
-	BUILD_DIR=$(1) VIEW_STAGE=$(2) VIEW_SDC=$(3) VIEW_CORNER=$$* $$(RUN_LAYOUT) flow/views.tcl \
-	    > $(1)/views/$$*.log 2>&1 || { tail -20 $(1)/views/$$*.log; exit 1; }
+$(1)/views/$(TOP)_func_%.lib $(1)/views/$(TOP)_%.spef: $(1)/views/func_%.stamp
+	BUILD_DIR=$(1) VIEW_STAGE=$(2) VIEW_SDC=$(3) VIEW_MODE=func VIEW_CORNER=$$* $$(RUN_LAYOUT) flow/views.tcl \
+	    > $(1)/views/func_$$*.log 2>&1 || { tail -20 $(1)/views/func_$$*.log; exit 1; }
+
+$(1)/views/$(TOP)_shift_%.lib: $(1)/views/shift_%.stamp $(1)/views/$(TOP)_%.spef
+	BUILD_DIR=$(1) VIEW_STAGE=$(2) VIEW_SDC=$(3) VIEW_MODE=shift VIEW_CORNER=$$* $$(RUN_LAYOUT) flow/views.tcl \
+	    > $(1)/views/shift_$$*.log 2>&1 || { tail -20 $(1)/views/shift_$$*.log; exit 1; }
 endef
 
 $(eval $(call revision_views,$(BUILD),route,$(SDC)))
