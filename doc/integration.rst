@@ -12,10 +12,10 @@ revision that matches its own floorplan revision.
 
 Both revisions are signed off: their whole sign-off runs, made side by side
 by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS (Whole
-sign-off runs, Both revisions from a clean checkout). In func mode the
-sign-off command holds the ECO revision's sample inputs and stream outputs to
-the base budgets. The project's port budget check holds them to the ECO
-budgets (see Estimates and items not checked).
+sign-off runs, Both revisions from a clean checkout). The sign-off command
+holds each revision to its own port budgets: the ECO revision's 3.9 ns sample
+inputs and 4.0 ns stream outputs stand in a limits file of the revision,
+which its configuration includes ahead of the block's limits (Port budgets).
 
 Outline and layers
 ------------------
@@ -454,11 +454,6 @@ Estimates and items not checked
 - Density is not checked, and the block has no metal fill.
 - The shift models have not been used in a top-level scan run. They were read
   for the ``scan_en``, ``scan_in`` and ``scan_out`` arcs alone.
-- The sign-off command binds the base revision's port budgets in func mode
-  for the ECO revision too (3.0 ns in, 3.4 ns out), so its sdc check does not
-  hold the ECO constraints to 3.9 and 4.0 ns. ``make check-port-budgets
-  REVISION=eco`` does, and the slack is timed with the ECO constraints (I/O
-  ECO revision, Port budgets in the sign-off configuration).
 
 Pin order
 ---------

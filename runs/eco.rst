@@ -168,23 +168,18 @@ passed each time.
         [0, 3.4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
 
 The same selection on the revision's own constraints passed (23 of 23
-items). The command therefore can't hold the revision's func-mode budgets,
-and the pending row ``eco_port_budgets`` says so. The configuration keeps
-the shift-mode entries, which bind. ``make check-port-budgets REVISION=eco``
-stands in for func mode. It reads the revision's constraints after the
-clock tree, writes them back as the timer holds them, and holds every
-budgeted port's largest ``-max`` delay to its budget. On the revision it
-passes (176 ports), and read with the base constraints it fails on the 17
-sample inputs and the 66 stream outputs
-(``make check-port-budgets-fault``). Slack in the whole run is timed with
-the revision's constraints, so the tighter budgets are met whichever entry
-the sdc check binds.
+items). These three runs were read as a limit of the command, and a pending
+row, ``eco_port_budgets``, said so. ``make check-port-budgets REVISION=eco``
+stood in for func mode: it read the revision's constraints after the clock
+tree, wrote them back as the timer held them, and held every budgeted port's
+largest ``-max`` delay to its budget (176 ports passed on the revision, and
+the base constraints failed on the 17 sample inputs and the 66 stream
+outputs).
 
 The first form was run again with the installed command at version 1.6d
 (``--only sdc -j 2``, 1,210 s, on the ECO layout that commit bce8919 builds,
 read with the base constraints). It failed in the same two items, in shift
-mode alone, and passed func mode at 3.0 and 3.4 ns, so the pending row
-stands:
+mode alone, and passed func mode at 3.0 and 3.4 ns:
 
 .. code-block:: text
 
@@ -192,8 +187,79 @@ stands:
            fail input_delay/shift: sample_data[0], sample_data[10], sample_data[11] and 14 more: [0, 3] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.9)
            fail output_delay/shift: meas_data[0], meas_data[10], meas_data[11] and 63 more: [0, 3.4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
 
-The run's figures hold no port delay either, so the revision's budgets
-can't be given as a goal of its configuration.
+Why the budgets did not bind, and the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command was not at fault. Its configuration reader merges the included
+files whose names end in ``.limits.toml`` first, in the order of
+``include``, and every other included file after them; the configuration's
+own entries come last. For each key, the first matching entry binds
+(``signoff help block`` calls a limits file the specification's part). The
+first two forms gave the revision's entries in the configuration itself, so
+they came after the block's limits. The third form's file was listed ahead
+of the limits in ``include``. Its name was not kept in this record, but what
+it showed is what a name without ``.limits.toml`` gives: the reader placed
+the file after the block's limits. A scratch file of the same entries named
+``eco_budgets.toml`` and listed first in ``include`` lands there too.
+
+The revision's budgets now stand in ``signoff/pordenone_bb_eco.limits.toml``,
+which ``signoff/pordenone_bb_eco.toml`` includes ahead of
+``signoff/pordenone_bb.limits.toml``: ``sample_data*`` and ``sample_valid``
+in at 3.9 ns, and ``meas_data*``, ``meas_valid`` and ``meas_last`` out at
+4.0 ns, each in modes ``func`` and ``shift``, with no ``against``. The
+configuration's own shift-mode entries for those ports, which the file
+replaces, are gone. ``signoff validate`` accepts both files. Read without a
+run, with the command's configuration reader, the merged ``timing.port`` list
+opens with the revision's two entries, then ``"*"`` (driver and load), then
+the block's entries:
+
+.. code-block:: text
+
+   sample_data* ... func,shift   input_ns [0.0, 3.9]
+   meas_data* ...   func,shift   output_ns [0.0, 4.0]
+   *                func,shift   driver sg13g2_buf_4
+   sample_data* ... func         input_ns [0.0, 3.0]
+   meas_ready       func         input_ns [0.0, 3.0]
+   meas_data* ...   func         output_ns [0.0, 3.4]
+
+With ``eco_budgets.toml`` in its place, the list opens with ``"*"`` and the
+block's entries, and the revision's two entries follow them.
+
+Both selections were run again with the file in place, ``--only sdc -j 1``,
+each with its own ``--out``, on the ECO layout of release 1.0 (DEF
+``1e0f6735``). On a scratch copy of the configuration whose two modes read the
+base constraints, the check failed in func mode as well as shift mode, on
+the 17 sample inputs and the 66 stream outputs (1,567 s, exit 1):
+
+.. code-block:: text
+
+   FAIL  sdc          19 of 23 items passed, 1567 s
+           fail input_delay/func: sample_data[0], sample_data[10], sample_data[11] and 14 more: [0, 3] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.9)
+           fail output_delay/func: meas_data[0], meas_data[10], meas_data[11] and 63 more: [0, 3.4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
+           fail input_delay/shift: sample_data[0], sample_data[10], sample_data[11] and 14 more: [0, 3] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.9)
+           fail output_delay/shift: meas_data[0], meas_data[10], meas_data[11] and 63 more: [0, 3.4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
+   SIGNOFF FAIL pordenone_bb_eco (not signed off): 0 passed; failed: sdc; ...
+
+On the revision's own configuration and constraints it passed (1,702 s,
+exit 0):
+
+.. code-block:: text
+
+   PASS  sdc          23 of 23 items passed, 1702 s
+           note: the design's flow.sdc names constraints/pordenone_bb.sdc, which the main [[mode]] does not list
+   SIGNOFF PARTIAL pordenone_bb_eco (not signed off): 1 passed; ...
+
+The revision's whole runs print the same note. The design
+description names the base constraints for the flow, and the ECO revision's
+modes read its own file, which sources them.
+
+The pending row is removed. ``make check-port-budgets``, its fault rule and
+its place in ``make checks`` are removed too, since the command's sdc check
+now holds the revision's budgets and the project writes no copy of the
+command's checks.
+
+The run's figures hold no port delay, so the revision's budgets are not a
+goal of its configuration.
 
 Equivalence and sign-off
 ------------------------
@@ -258,7 +324,3 @@ finds the eighteenth: ``_028624_``, the data input of
 ``g_channel[2].u_channel.dump_values[131]``, near the old
 ``sample_data[0]`` pin. Its connections are unchanged. The detailed router
 moved its Metal2 jog by 1.9 um next to the cleared west routes.
-
-The revision has had no whole run of the sign-off command, so it is not
-signed off. Its groups passed in separate runs, and the record check, which
-needs the revision's figures, has not compared them yet.

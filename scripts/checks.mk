@@ -38,14 +38,13 @@ CHECK_CORNERS := slow typ fast
 MAX_INSERTION_NS := 3.0
 MAX_SKEW_NS := 0.6
 
-.PHONY: checks check-bench-fault check-port-budgets check-port-budgets-fault check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
+.PHONY: checks check-bench-fault check-scan-shift check-xprop check-clock-tree check-idle-power check-targets \
     check-faults check-idle-power-fault check-idle-power-simulated check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
 
 # the floorplan and pin sides of the revision
 CHECK_FLOORPLAN := $(if $(filter eco,$(REVISION)),check-floorplan-eco,check-floorplan)
 
-checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets $(CHECK_FLOORPLAN) \
-    check-port-budgets
+checks: check-scan-shift check-xprop check-clock-tree check-idle-power check-idle-power-simulated check-targets $(CHECK_FLOORPLAN)
 
 # two-state cell models from the typical Liberty, which gives the clock gate cell no function
 CELL_MODELS := build/checks/cells/stdcell_models.v
@@ -129,22 +128,6 @@ check-idle-power-simulated-fault:
 	@! $(CHECK_MAKE) check-idle-power-simulated IDLE_SIMULATED_NAME=idle_power_simulated_fault \
 	    IDLE_SIMULATED_EDIT=tests/cases/idle_gates_open.awk
 
-# func-mode port delays of the revision's constraints, as the timer holds them, against its budgets
-PORT_BUDGETS_NAME ?= port_budgets
-PORT_BUDGETS_SDC ?= $(CHECK_SDC)
-
-check-port-budgets:
-	@mkdir -p $(CHECKS)
-	@CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SDC=$(PORT_BUDGETS_SDC) CHECK_REVISION=$(REVISION) \
-	    CHECK_RESULT=$(CHECKS)/$(PORT_BUDGETS_NAME).txt $(RUN_LAYOUT) scripts/port_budgets.tcl \
-	    > $(CHECKS)/$(PORT_BUDGETS_NAME).log 2>&1; status=$$?; \
-	tail -n 1 $(CHECKS)/$(PORT_BUDGETS_NAME).log; [ $$status -eq 0 ]
-
-# the ECO revision's budgets must reject the base revision's constraints
-check-port-budgets-fault:
-	@! $(CHECK_MAKE) check-port-budgets REVISION=eco PORT_BUDGETS_NAME=port_budgets_fault PORT_BUDGETS_SDC=constraints/pordenone_bb.sdc
-	@grep '^FAIL sample_data\[0\]: input delay 3.0' build/checks/eco/port_budgets_fault.log
-
 # the bench's bus timing must reject a slave whose acknowledge passes one more flop (registers run)
 # and one whose acknowledge passes four more (workload run, past the bus budget)
 BENCH_FAULTS := ahb_slave_late_acknowledge:registers ahb_slave_slow_acknowledge:workload
@@ -195,4 +178,4 @@ check-clock-tree-fault:
 check-targets-fault:
 	@! CHECK_CHANGE=tests/cases/targets_ungated_register.tcl $(CHECK_MAKE) check-targets TARGETS_NAME=targets_fault
 
-check-faults: check-bench-fault $(CHECK_FLOORPLAN)-fault check-port-budgets-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault
+check-faults: check-bench-fault $(CHECK_FLOORPLAN)-fault check-idle-power-fault check-idle-power-simulated-fault check-scan-shift-fault check-xprop-fault check-clock-tree-fault check-targets-fault

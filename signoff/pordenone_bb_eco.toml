@@ -1,4 +1,4 @@
-include = "signoff/pordenone_bb.limits.toml"
+include = ["signoff/pordenone_bb_eco.limits.toml", "signoff/pordenone_bb.limits.toml"]
 design = "design.json"
 patience = 4
 
@@ -50,20 +50,6 @@ start = "$base/route.def"
 keep = ["clock_tree", "outline", "logic", "pins"]
 except = ["sample_data*", "sample_valid"]
 reason = "the sample pins move to the middle of the south edge in this revision"
-
-# revision budgets
-# In func mode the command binds the included limits' entries for these ports (3.0 ns in, 3.4 ns out)
-# ahead of any entry here, so the revision's 3.9 and 4.0 ns are held there by the project's own port
-# budget check. In shift mode the limits have no entry for them, and these bind.
-[[timing.port]]
-name = ["sample_data*", "sample_valid"]
-modes = ["shift"]
-input_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = ["meas_data*", "meas_valid", "meas_last"]
-modes = ["shift"]
-output_ns = [0.0, 4.0]
 
 # hresetn, released synchronously to hclk
 [[timing.port]]
