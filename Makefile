@@ -127,24 +127,35 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) ci-flow
 
-# Both revisions from a clean checkout to GDS, their whole sign-off runs side by side, then the
-# project's own checks on both layouts. RECORD=1 renews runs/signoff.csv.
+# Both revisions from a clean checkout to GDS, then their whole sign-off runs one after the other, base
+# first, with the base layout's project checks beside the ECO revision's run and the ECO layout's checks
+# after it. The checks read their revision's sign-off parasitics, so each waits for its own run. Two whole
+# runs side by side hold about twice the memory of one (runs/signoff.rst, Memory).
+# build/signoff/memory.txt holds the peak resident memory of the runs and of the whole target.
+# RECORD=1 renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/$(1) \
     > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
+SIGNOFF_CHECKS = $(MAKE) --no-print-directory checks REVISION=$(1) > build/signoff/checks_$(1).log 2>&1; \
+    echo $$? > build/signoff/checks_$(1).status
 
 signoff: final eco eco-views build/checks/cells/stdcell_models.v
 	@mkdir -p build/signoff
-	@rm -f build/signoff/*.status
-	@date -u +"%F %T sign-off runs start"
-	@{ $(call SIGNOFF_RUN,$(TOP)); } & { $(call SIGNOFF_RUN,$(TOP)_eco); } & wait
-	@date -u +"%F %T sign-off runs end"
-	@for revision in base eco; do \
-	    { $(MAKE) --no-print-directory checks REVISION=$$revision > build/signoff/checks_$$revision.log 2>&1; \
-	    echo $$? > build/signoff/checks_$$revision.status; } & \
-	done; \
-	wait
-	@date -u +"%F %T checks end"
+	@rm -f build/signoff/*.status build/signoff/memory.txt build/signoff/memory.txt.trace
+	@python3 scripts/peak_memory.py --pid $$$$ --out build/signoff/memory.txt > build/signoff/memory.log 2>&1 & \
+	date -u +"%F %T base run start"; \
+	$(call SIGNOFF_RUN,$(TOP)); \
+	date -u +"%F %T base run end, ECO run and base checks start"; \
+	{ $(call SIGNOFF_CHECKS,base); } & checks=$$!; \
+	$(call SIGNOFF_RUN,$(TOP)_eco); \
+	date -u +"%F %T ECO run end"; \
+	wait $$checks; \
+	date -u +"%F %T base checks end, ECO checks start"; \
+	$(call SIGNOFF_CHECKS,eco); \
+	date -u +"%F %T ECO checks end"
+	@for second in $$(seq 30); do [ -s build/signoff/memory.txt ] && break; sleep 1; done; \
+	cat build/signoff/memory.txt || { echo "build/signoff/memory.txt: the memory sampler wrote nothing"; \
+	    cat build/signoff/memory.log; exit 1; }
 	@for run in $(TOP) $(TOP)_eco; do tail -n 1 build/signoff/$$run.log; done
 	@grep -h '^\(PASS\|FAIL\) ' build/signoff/checks_base.log | sed 's/^/base: /'
 	@grep -h '^\(PASS\|FAIL\) ' build/signoff/checks_eco.log | sed 's/^/eco: /'

@@ -176,6 +176,51 @@ the same in all three: ``make final`` rebuilt it from the committed files
 before the second run and wrote a DEF with the same hash
 (``9d22023b``). The ECO revision's checks ran as runs of selected groups.
 
+Memory
+------
+
+Release 1.0 ran the two whole runs side by side at ``SIGNOFF_JOBS=6``. At the
+default of 7 the same ``make signoff`` was ended by the kernel's
+out-of-memory killer, which took the ECO revision's sign-off process about 17
+minutes into the runs.
+
+The two whole runs were run side by side again at ``-j 6`` on the layouts of
+release 1.0 (DEF ``9d22023b`` and ``1e0f6735``), from 16:07:47 UTC on
+2026-12-21, with ``scripts/peak_memory.py`` sampling every 5 seconds the
+resident memory of each run's process tree and the machine's memory in use
+(MemTotal less MemAvailable). Two ``--only sdc -j 1`` runs of the ECO
+revision held about 3 GiB beside them until minute 28, and the view sessions
+of both revisions ran at one thread beside them in the first 10 minutes. At minute 30 the two
+runs held 47.2 GiB together (base 25.2 GiB, ECO 22.0 GiB; the sums count a
+page that processes share once for each) and the machine had
+47.1 of its 47.2 GiB in use. The kernel then killed the ECO run's sign-off
+process, at 9.4 GiB resident (exit 137). Its tools (DRC, routing and LVS
+jobs) went on running without it, holding about 14 GiB, until they were
+stopped by hand.
+
+.. code-block:: text
+
+   minute  base     ECO      machine   (GiB, samples of the sampler's trace)
+   10.04    9.97     9.84    23.78
+   15.02   12.92    12.60    28.99
+   20.07   13.64    11.91    29.06
+   25.04   17.29    15.08    34.84
+   28.08   22.28    18.25    42.15
+   29.00   23.61    19.69    44.80
+   30.02   25.22    22.00    47.09
+   30.10   25.05    killed   38.05
+
+Each run's own tree grew through its first half hour, as the sign-off
+process and its jobs grew together. The sign-off process itself held 6.3 and
+7.6 GiB at minute 10 (``ps``) and the ECO's 9.4 GiB when it was killed (the
+kernel's log), and a job held up to 4.2 GiB (a DRC deck; a routing tile
+3.3 GiB). Two runs side by side therefore
+hold about twice the memory of one, and at 6 or 7 jobs each they overrun the
+machine. ``make signoff`` now runs them one after the other, base first, at 7
+jobs, and puts the base layout's project checks beside the ECO run, since
+they need only the base run's parasitics. ``build/signoff/memory.txt``
+records the peaks of every ``make signoff``.
+
 Third run: signed off
 ---------------------
 
