@@ -1,10 +1,11 @@
 """Samples the resident memory of a process tree and of the sign-off runs in it.
 
 Every few seconds it sums the resident set of the whole tree, and of each run's own tree, where a run
-is a process whose command line holds 'signoff run <config>', and reads the machine's memory in use
-(MemTotal less MemAvailable). It ends when the watched process ends, and writes each run's peak and the peak of
-all runs together, with the time of each, to the report. The sum counts pages that processes
-share once for each process, so it is an upper bound.
+is a process whose arguments are the sign-off command's 'signoff run <config>' (a shell whose script
+holds those words is not one), and reads the machine's memory in use (MemTotal less MemAvailable). It
+ends when the watched process ends, and writes each run's peak, the peak of all runs together and of
+the whole tree, with the time of each, to the report. The sums count a page that processes share once
+for each process, so they are upper bounds.
 
     python3 scripts/peak_memory.py --pid PID --out build/signoff/memory.txt [--every 5]
 """
@@ -22,7 +23,7 @@ def processes():
             continue
         try:
             stat = (entry / "stat").read_text()
-            command = (entry / "cmdline").read_bytes().replace(b"\0", b" ").decode(errors="replace").strip()
+            command = (entry / "cmdline").read_bytes().decode(errors="replace").split("\0")
             rss_pages = int((entry / "statm").read_text().split()[1])
         except (OSError, ValueError, IndexError):
             continue  # the process ended while it was read
@@ -31,11 +32,12 @@ def processes():
     return table
 
 
-def run_name(command):
-    words = command.split()
-    for index, word in enumerate(words[:-2]):
-        if word.endswith("signoff") and words[index + 1] == "run":
-            return Path(words[index + 2]).stem
+def run_name(arguments):
+    """The configuration's name where the arguments are the sign-off command's own, 'signoff run <config>'.
+    A shell whose script merely holds those words has them in one argument, and is not a run."""
+    for index, argument in enumerate(arguments[:-2]):
+        if Path(argument).name == "signoff" and arguments[index + 1] == "run":
+            return Path(arguments[index + 2]).stem
     return None
 
 
