@@ -10,8 +10,8 @@ order, and tightens the sample input and stream output budgets. Every other
 pin, the power grid and the clock tree are the same in both. The top uses the
 revision that matches its own floorplan revision.
 
-Both revisions are signed off: their whole sign-off runs, made side by side
-by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS (Whole
+Both revisions are signed off: their whole sign-off runs, made one after the
+other by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS (Whole
 sign-off runs, Both revisions from a clean checkout). The sign-off command
 holds each revision to its own port budgets: the ECO revision's 3.9 ns sample
 inputs and 4.0 ns stream outputs stand in a limits file of the revision,

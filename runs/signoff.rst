@@ -166,8 +166,9 @@ base's by 1 ps at most, from the parasitics extracted afresh around the
 rerouted sample nets.
 
 ``make signoff`` of commit 87737dc took 3 hours 25 minutes, with the two
-revisions' checks one after the other; the rule now runs them side by side,
-and the run of commit 580ce79 took 2 hours 52 minutes.
+revisions' checks one after the other. The run of commit 580ce79, with the
+whole runs and then the checks side by side, took 2 hours 52 minutes. The
+rule now runs the whole runs one after the other (Memory).
 
 
 The base layout of commit b44aef6 went through three whole runs of the
@@ -220,6 +221,13 @@ machine. ``make signoff`` now runs them one after the other, base first, at 7
 jobs, and puts the base layout's project checks beside the ECO run, since
 they need only the base run's parasitics. ``build/signoff/memory.txt``
 records the peaks of every ``make signoff``.
+
+The first ``make signoff`` in that order, of commit 6c54d2f at its defaults,
+held at most 24.1 GiB in the base run alone (its minute 21) and 26.8 GiB with
+the ECO run and the base checks side by side (the ECO run's minute 23), and
+27.1 GiB was then in use on the machine: 20 GiB to spare. Each run took
+about 1 hour 47 minutes, and its last hour is one DRC rule set on one core
+(``runs/release.rst``, Release 1.0.1).
 
 Third run: signed off
 ---------------------

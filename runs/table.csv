@@ -40,3 +40,7 @@ make_signoff_580ce79_base,whole sign-off (make signoff),0.190,0.000,0.085,3577,0
 make_signoff_580ce79_eco,whole sign-off (make signoff),0.190,0.000,0.085,,0,,ECO of the same make signoff; DEF 1e0f6735; SIGNOFF PASS 30 passed; eco_cells 0
 release_580ce79_base,release sign-off,0.190,0.000,0.085,3577,0,2361957,release 1.0: --release -j 5 at 580ce79 on that make signoff layout; SIGNOFF PASS 30 passed; 47 minutes
 release_580ce79_eco,release sign-off,0.190,0.000,0.085,,0,,release 1.0: --release -j 5 at 580ce79 on that make signoff layout; SIGNOFF PASS 31 passed; 52 minutes
+make_signoff_6c54d2f_base,whole sign-off (make signoff),0.190,0.000,0.085,3577,0,2361957,release 1.0.1: clean checkout of 6c54d2f at the defaults with the lock beside it; runs one after the other at -j 7; DEF 9d22023b; SIGNOFF PASS 30 passed; 1 h 46 min
+make_signoff_6c54d2f_eco,whole sign-off (make signoff),0.190,0.000,0.085,,0,,release 1.0.1: ECO of the same make signoff with its own budgets in the sdc check; DEF 1e0f6735; SIGNOFF PASS 31 passed; eco_cells 0; 1 h 48 min
+release_6c54d2f_base,release sign-off,0.190,0.000,0.085,3577,0,2361957,release 1.0.1: --release -j 4 at 6c54d2f on that make signoff layout; SIGNOFF PASS 30 passed; 54 minutes
+release_6c54d2f_eco,release sign-off,0.190,0.000,0.085,,0,,release 1.0.1: --release -j 4 at 6c54d2f on that make signoff layout; SIGNOFF PASS 31 passed; 56 minutes
