@@ -8,7 +8,7 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/pordenone_bb.sdc
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/interfaces.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 export BUILD_DIR := $(BUILD)
 export TOP SDC THREADS RTL_FILES
@@ -103,10 +103,12 @@ check-floorplan: $(BUILD)/global_place.odb
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(RUN_LAYOUT) scripts/check_floorplan.tcl
 
 # The check must reject a memory that faces the wrong way, a chain that passes from hclk into clk_core,
-# and a register whose clock reaches no clock port. Each log is searched for its reason, because an
-# error in the case file would also end the check with 1.
+# a register whose clock reaches no clock port, a bus out of bit order and an interface split by another
+# interface's pin. Each log is searched for its reason, because an error in the case file would also end
+# the check with 1.
 FLOORPLAN_FAULTS := floorplan_flipped_memory:has.orientations scan_chain_hclk_into_core:passes.from.hclk.register \
-    register_clock_unknown:trace.back.to.neither
+    register_clock_unknown:trace.back.to.neither pins_bus_scrambled:is.out.of.bit.order \
+    pins_group_split:pins.are.not.contiguous
 
 check-floorplan-fault: $(BUILD)/global_place.odb
 	@mkdir -p $(SCRATCH)

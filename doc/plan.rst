@@ -315,23 +315,78 @@ west column's channels open onto the channel tiles west of it.
      - AHB slave and bridge, stream output registers, ``tic`` and ``irq``
        registers
 
-.. list-table:: Pins
+Pins are grouped by interface, each group one run of pins on its edge in
+the order below (south to north on the east edge, west to east on the north
+edge), with every bus in bit order. Chip integration routes each interface
+from the top as one bundle, so a group stands beside the cells that serve it.
+
+.. list-table:: Pin groups
    :header-rows: 1
 
-   * - Ports
+   * - Group
      - Edge
-   * - ``sample_data``, ``sample_valid``
-     - west, southern third, in bit order (ECO revision: middle of the south
-       edge, same order)
-   * - ``clk_core``, ``rst_core_n``
-     - south, 100 um west of the middle
-   * - AHB, ``hclk``, ``hresetn``, ``meas_*``, ``tic``, ``irq``
-     - east, south of the memories
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - north, west of the history block
+     - Order
+     - Position
+   * - Sample intake
+     - west, southern third (ECO revision: middle 200 um of the south edge)
+     - ``sample_data[0]`` to ``[15]``, ``sample_valid``
+     - placed by the pin placer inside the southern third, in this order
+   * - Clock and reset
+     - south
+     - ``rst_core_n``, ``clk_core``
+     - 100 um west of the middle, where the ``clk_core`` tree was planned
+   * - Measurement stream
+     - east
+     - ``meas_data[0]`` to ``[63]``, ``meas_valid``, ``meas_last``,
+       ``meas_ready``
+     - centred on the cells at the stream ports
+   * - AHB-Lite
+     - east
+     - ``hrdata[0]`` to ``[31]``, ``hreadyout``, ``hresp``, ``hclk``,
+       ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``haddr[0]`` to ``[15]``, ``hwdata[0]`` to ``[31]``
+     - ``hclk`` on the mean height of the ``hclk`` sinks
+   * - Epoch and interrupt
+     - east
+     - ``tic``, ``irq``
+     - centred on the cells at ``tic`` and ``irq``
+   * - Test
+     - north
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+     - east end of the span west of the history block
+
+The east groups share the edge from 4.2 um above the core's south edge to
+4.2 um below the memory halo, 871 um in all. The pins stand on Metal3 at a
+pitch of 4.2 um (ten horizontal tracks), the same as release 1.0, so the 161
+east pins take 664 um and leave about 200 um between groups. The test pins
+stand on Metal2 at 4.32 um (nine vertical tracks).
+
+The position of a group along its edge comes from a probe placement in the
+floorplan script: the cells are placed once with the pins ignored, the mean
+height of the cells on each group's port nets (for the AHB group, of the
+``hclk`` sinks) is taken as that group's anchor, and the cells are unplaced
+again. Each group is centred on its anchor, and where two groups would
+overlap they are pushed apart, 16.8 um (four pitches) between groups, and held
+inside the span. The AHB group has its clock and reset in the middle, between
+the read data and the request, so ``hclk`` enters level with the middle of its
+sinks, and the tree root's wire is shortest. In the current netlist the
+anchors are 34 um for the stream, 702 um for the AHB slave and 728 um for
+``tic`` and ``irq``, which gives the stream 27 to 304 um, the AHB group 494
+to 877 um and ``tic`` and ``irq`` 893 to 898 um. The stream group meets the
+core's south end, and the AHB group the memory halo, so ``tic`` and ``irq``
+stand 165 um north of their anchor.
+
+The scan chains are stitched by location over the whole core after the first
+placement, so their ends are spread across it. The north edge is free only
+west of the history block (20 to 605 um), and the test group stands at its
+east end (527 to 600 um), the point of that span nearest to the chain ends in
+the middle of the core. The shift clock is 40 ns, so these pins have no
+timing weight.
 
 The middle 200 um of the south edge stays free in the base revision for the
-ECO revision's sample pins.
+ECO revision's sample pins. The floorplan check holds each group to its edge,
+contiguous and in bit order.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 followpins joined
 straight to TopMetal1 straps, Metal5 straps across every SRAM's Metal4 supply

@@ -260,23 +260,113 @@ place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_p
 place_pin -pin_name rst_core_n -layer $pin_layer_vertical \
     -location [list [expr {$clock_pin_x - $pin_spacing}] 0] -force_to_die_boundary
 
-set sample_pins {}
-for {set bit 0} {$bit < 16} {incr bit} {
-    lappend sample_pins "sample_data\[$bit\]"
+# probe placement for the pin plan
+# the interfaces' pins stand beside the cells that serve them, so a placement without the pins finds
+# those cells first. Its cells are unplaced again, and the next stage places them anew.
+global_placement -skip_io -density $place_density
+proc net_cells {names} {
+    set cells {}
+    foreach name $names {
+        set net [[$::block findBTerm $name] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            dict set cells [$iterm getInst] 1
+        }
+    }
+    dict keys $cells
 }
-lappend sample_pins sample_valid
+proc mean_y {cells} {
+    set sum 0.0
+    foreach inst $cells {
+        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+    }
+    expr {$sum / [llength $cells] / $::dbu}
+}
+proc bus {name width} {
+    set pins {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend pins "$name\[$bit\]"
+    }
+    return $pins
+}
+
+# east edge groups, south to north within each
+# the AHB group has its clock and reset in the middle, between the read data and the rest, and is
+# centred on the hclk sinks, so that the clock enters level with the middle of its tree.
+set ahb_pins [concat [bus hrdata 32] hreadyout hresp hclk hresetn hsel [bus htrans 2] hwrite [bus hsize 3] hready \
+    [bus haddr 16] [bus hwdata 32]]
+set stream_pins [concat [bus meas_data 64] meas_valid meas_last meas_ready]
+set event_pins {tic irq}
+set east_groups [list \
+    [list ahb $ahb_pins [mean_y [net_cells hclk]] [lsearch $ahb_pins hclk]] \
+    [list stream $stream_pins [mean_y [net_cells $stream_pins]] [expr {[llength $stream_pins] / 2}]] \
+    [list event $event_pins [mean_y [net_cells $event_pins]] 0]]
+
+# groups in the order of their anchors, pushed apart where they overlap and held inside the edge's span
+set east_pitch [expr {10 * $track_pitch_y}]
+set group_gap [expr {4 * $east_pitch}]
+set span_y0 [expr {ceil(($core_y0 + $east_pitch) / $track_pitch_y) * $track_pitch_y}]
+set span_y1 [expr {floor(($block_bottom - $macro_halo - $east_pitch) / $track_pitch_y) * $track_pitch_y}]
+set east_groups [lsort -real -index 2 $east_groups]
+set starts {}
+foreach group $east_groups {
+    lassign $group name pins anchor centre
+    lappend starts [expr {round(($anchor - $centre * $east_pitch) / $track_pitch_y) * $track_pitch_y}]
+}
+proc group_length {group} {
+    expr {([llength [lindex $group 1]] - 1) * $::east_pitch}
+}
+set previous_end [expr {$span_y0 - $group_gap}]
+for {set index 0} {$index < [llength $east_groups]} {incr index} {
+    set start [expr {max([lindex $starts $index], $previous_end + $group_gap)}]
+    lset starts $index $start
+    set previous_end [expr {$start + [group_length [lindex $east_groups $index]]}]
+}
+set next_start [expr {$span_y1 + $group_gap}]
+for {set index [expr {[llength $east_groups] - 1}]} {$index >= 0} {incr index -1} {
+    set length [group_length [lindex $east_groups $index]]
+    set start [expr {min([lindex $starts $index], $next_start - $group_gap - $length)}]
+    lset starts $index $start
+    set next_start $start
+}
+if {[lindex $starts 0] < $span_y0 - 0.001} {
+    error "the east pins need more than the [format %.1f [expr {$span_y1 - $span_y0}]] um of the east edge"
+}
+set die_x1 [expr {double([[$block getDieArea] xMax]) / $dbu}]
+foreach group $east_groups start $starts {
+    lassign $group name pins anchor centre
+    set y $start
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
+        set y [expr {$y + $east_pitch}]
+    }
+    puts [format "floorplan: %s pins from y %.2f to %.2f um, anchor %.2f um" $name $start \
+        [expr {$y - $east_pitch}] $anchor]
+}
+
+# north edge test group
+# the chains are stitched by location over the whole core after the first placement, so their ends
+# are spread across it. The group stands at the east end of the free span, nearest the middle.
+set test_pins [concat test_mode scan_en [bus scan_in $scan_chains] [bus scan_out $scan_chains]]
+set north_pitch [expr {9 * $track_pitch_x}]
+set x [expr {floor(($west_x - $macro_halo - $north_pitch * [llength $test_pins]) / $track_pitch_x) * $track_pitch_x}]
+set die_y1 [expr {double([[$block getDieArea] yMax]) / $dbu}]
+foreach pin $test_pins {
+    place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x $die_y1] -force_to_die_boundary
+    set x [expr {$x + $north_pitch}]
+}
+
+# west edge sample group, in bit order on the southern third
+set sample_pins [concat [bus sample_data 16] sample_valid]
 set_io_pin_constraint -pin_names $sample_pins -region left:$core_y0-[expr {$core_y0 + $core_height / 3}]
 set_io_pin_constraint -group -order -pin_names $sample_pins
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
 
-set east_pins [get_ports {meas_* tic irq hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]
-set_io_pin_constraint -pin_names $east_pins -region right:$core_y0-[expr {$block_bottom - $macro_halo}]
-
-set test_pins [get_ports {test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $test_pins -region top:$core_x0-[expr {$west_x - $macro_halo}]
-
-# the middle of the south edge stays free for the sample pins of the next revision
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing \
-    -exclude bottom:[expr {$core_middle - $south_free_width / 2}]-[expr {$core_middle + $south_free_width / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus NONE
+    }
+}
 
 source flow/scan_swap.tcl
 source flow/pdn.tcl

@@ -24,6 +24,8 @@ report_tns -digits 3
 report_wns -digits 3
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+source flow/interfaces.tcl
+report_interfaces placement
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def

@@ -31,6 +31,8 @@ report_tns -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
+source flow/interfaces.tcl
+report_interfaces "global route"
 
 # gate to detailed routing
 # the overflow counts against the cut capacity, so it is reported but does not stop the flow: a global
@@ -94,6 +96,7 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_interfaces routed
 
 if {$violations > 0} {
     write_db $build_dir/route_violations.odb

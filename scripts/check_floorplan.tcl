@@ -300,6 +300,80 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# pin order by interface
+# each interface is one run of pins on its edge, with nothing of another interface inside it, and each
+# bus in it runs in bit order on consecutive pins.
+set edge_pins {south {} east {} north {} west {}}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lassign [pin_box $name] x0 y0 x1 y1
+    if {$y0 < 0.01} {
+        dict lappend edge_pins south [list $name $x0]
+    } elseif {$x1 > $die_x1 - 0.01} {
+        dict lappend edge_pins east [list $name $y0]
+    } elseif {$y1 > $die_y1 - 0.01} {
+        dict lappend edge_pins north [list $name $x0]
+    } elseif {$x0 < 0.01} {
+        dict lappend edge_pins west [list $name $y0]
+    } else {
+        fail "$name is on no edge"
+    }
+}
+set pin_index {}
+dict for {edge pins} $edge_pins {
+    set index 0
+    foreach entry [lsort -real -index 1 $pins] {
+        dict set pin_index [lindex $entry 0] [list $edge $index]
+        incr index
+    }
+}
+proc bus {name width} {
+    set pins {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend pins "$name\[$bit\]"
+    }
+    return $pins
+}
+set interfaces [list \
+    sample [expr {$revision eq "base" ? "west" : "south"}] [list [concat [bus sample_data 16] sample_valid]] \
+    ahb east [list hclk hresetn hsel hwrite hready hreadyout hresp [bus htrans 2] [bus hsize 3] [bus haddr 16] \
+        [bus hwdata 32] [bus hrdata 32]] \
+    stream east [list meas_valid meas_last meas_ready [bus meas_data 64]] \
+    event east [list tic irq] \
+    test north [list test_mode scan_en [bus scan_in $scan_chains] [bus scan_out $scan_chains]]]
+foreach {interface edge members} $interfaces {
+    set indexes {}
+    foreach member $members {
+        set bits {}
+        foreach name $member {
+            if {![dict exists $pin_index $name]} {
+                fail "$name of the $interface interface has no pin"
+                continue
+            }
+            lassign [dict get $pin_index $name] pin_edge index
+            if {$pin_edge ne $edge} {
+                fail "$name of the $interface interface is on the $pin_edge edge, not the $edge edge"
+            }
+            lappend bits $index
+            lappend indexes $index
+        }
+        if {[llength $member] > 1 && [llength $bits] == [llength $member]} {
+            for {set bit 1} {$bit < [llength $bits]} {incr bit} {
+                if {[lindex $bits $bit] != [lindex $bits $bit-1] + 1} {
+                    fail "[lindex $member $bit] is out of bit order on the $edge edge"
+                    break
+                }
+            }
+        }
+    }
+    set indexes [lsort -integer $indexes]
+    if {[llength $indexes] > 0 && [lindex $indexes end] - [lindex $indexes 0] + 1 != [llength $indexes]} {
+        fail "the $interface pins are not contiguous on the $edge edge"
+    }
+    puts "pin order: $interface, [llength $indexes] pins on the $edge edge"
+}
+
 # the ECO revision moves the sample pins alone
 if {$revision eq "eco" && [dict size $base_pins] > 0} {
     set pins [pin_shapes $block]
