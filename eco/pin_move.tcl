@@ -127,11 +127,46 @@ foreach net $sample_nets {
 }
 puts "removed $removed_diodes antenna diodes of the west routes"
 
+# a buffer at each pin
+# the top sees one buffer input, and the buffer drives the long wire to the port buffer.
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == [$core yMin]} {
+        set bottom_row $row
+        break
+    }
+}
+set row_x [lindex [$bottom_row getOrigin] 0]
+set site_width [[$bottom_row getSite] getWidth]
+set pin_buffer_master [[$block getDb] findMaster sg13g2_buf_4]
+set buffer_width [$pin_buffer_master getWidth]
+set buffered_nets {}
+set index 0
+foreach pin $sample_pins net $sample_nets {
+    set buffered [odb::dbNet_create $block sample_pin_buffered_$index]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer_master sample_pin_buffer_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+
+    set box [[$block findBTerm $pin] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set x [expr {$row_x + round(($pin_x - $buffer_width / 2.0 - $row_x) / $site_width) * $site_width}]
+    $buffer setOrient [$bottom_row getOrient]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+    lappend buffered_nets $buffered
+    incr index
+}
+
 # repair on the sample nets alone
 # every other cell and net is held, so the repairs can only buffer and resize the sample nets and
 # their first loads.
 set free_cells {}
-foreach net $sample_nets {
+foreach net [concat $sample_nets $buffered_nets] {
     foreach iterm [$net getITerms] {
         lappend free_cells [[$iterm getInst] getName]
     }
@@ -141,7 +176,7 @@ set held_nets [get_nets *]
 set_dont_touch $held_cells
 set_dont_touch $held_nets
 unset_dont_touch [get_cells $free_cells]
-foreach net $sample_nets {
+foreach net [concat $sample_nets $buffered_nets] {
     unset_dont_touch [get_nets [$net getName]]
 }
 
@@ -174,6 +209,17 @@ dict for {name status} $placement_status {
     [$block findInst $name] setPlacementStatus $status
 }
 
+set buffer_offset 0.0
+foreach pin $sample_pins net $sample_nets {
+    set pin_box [[$block findBTerm $pin] getBBox]
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set offset [expr {abs([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0 / $dbu}]
+        set buffer_offset [expr {max($buffer_offset, $offset)}]
+    }
+}
+puts [format "sample pin buffers: at most %.2f um from their pins" $buffer_offset]
+
 # nets to route again
 set rerouted {}
 foreach inst [$block getInsts] {
@@ -187,7 +233,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net $sample_nets {
+foreach net [concat $sample_nets $buffered_nets] {
     dict set rerouted [$net getName] $net
 }
 dict for {name net} $rerouted {
