@@ -48,8 +48,10 @@ cells and wires on Metal1 to TopMetal1 out of the outline.
 Pins
 ----
 
-The pin order of each revision is listed in full under Pin order below. The
-edges carry these groups:
+The pin order of each revision is listed in full under Pin order below. Each
+interface is one group of pins on its edge, with every bus in bit order from
+the south on the east and west edges and from the west on the south and north
+edges (plan, Floorplan):
 
 .. list-table::
    :header-rows: 1
@@ -57,25 +59,32 @@ edges carry these groups:
    * - Ports
      - Base revision
      - ECO revision
-   * - ``sample_data[15:0]``, ``sample_valid``
-     - west, Metal3, y = 396.48 to 463.68 um, bit order from the south, 4.20 um
-       pitch
-     - south, Metal2, x = 1176.96 to 1361.28 um, bit order from the west, 11.52
-       um pitch
-   * - ``clk_core``, ``rst_core_n``
-     - south, Metal2, x = 1167.84 and 1164.00 um
+   * - ``sample_data[0]`` to ``[15]``, ``sample_valid``
+     - west, Metal3, y = 274.68 to 341.88 um, 4.20 um pitch
+     - south, Metal2, x = 1176.96 to 1361.28 um, 11.52 um pitch
+   * - ``rst_core_n``, ``clk_core``
+     - south, Metal2, x = 1164.00 and 1167.84 um
      - same
-   * - AHB-Lite, ``hclk``, ``hresetn``, ``meas_*``, ``tic``, ``irq``
-     - east, Metal3, y = 22.68 to 900.48 um
+   * - ``meas_data[0]`` to ``[63]``, ``meas_valid``, ``meas_last``,
+       ``meas_ready``
+     - east, Metal3, y = 26.88 to 304.08 um, 4.20 um pitch
      - same
-   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - north, Metal2, x = 23.52 to 602.40 um
+   * - ``hrdata[0]`` to ``[31]``, ``hreadyout``, ``hresp``, ``hclk``,
+       ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``haddr[0]`` to ``[15]``, ``hwdata[0]`` to ``[31]``
+     - east, Metal3, y = 494.34 to 876.54 um, 4.20 um pitch, ``hclk`` at
+       637.14 um
+     - same
+   * - ``tic``, ``irq``
+     - east, Metal3, y = 893.34 and 897.54 um
+     - same
+   * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+     - north, Metal2, x = 526.56 to 600.00 um, 4.32 um pitch
      - same
 
-The order within the east and north edges is the order that the pin placer
-chose, not bit order. ``htrans[0]`` stands alone at the south end of the east
-edge (y = 22.68 um). The block reads nothing from it, because NONSEQ and SEQ
-transfers are served alike, but it is constrained like the other AHB inputs.
+The block reads nothing from ``htrans[0]``, because NONSEQ and SEQ transfers
+are served alike, but it is constrained like the other AHB inputs.
 
 Power
 -----
@@ -195,11 +204,13 @@ Port budgets
 
 Input and output delays count from the mean clock arrival at the block's
 registers. The budgets are the time that the top may use outside the block
-(plan, Port budgets). The Liberty figures are read from the revision's func slow
-model at 0.1 ns clock and data transition and 10 fF outside load, worst over
-the ports and over rise and fall. The slack is that of the block's own timing
-with the revision's SDC and the views' slow SPEF, without input drivers, at
-zero transition on the ports.
+(plan, Port budgets). The Liberty figures are read by
+``scripts/liberty_ports.py`` from the revision's func models at 0.1 ns clock
+and data transition and 10 fF outside load, worst over the ports and over rise
+and fall. The slack is the worst setup slack at the ports with the revision's
+SDC on the routed layout, as the router's extraction gives it at the slow
+corner (``report_interfaces`` in the route stage, and the ECO script's
+report of the revision layout).
 
 .. list-table:: Base revision, slow corner
    :header-rows: 1
@@ -210,12 +221,12 @@ zero transition on the ports.
      - Slack
    * - ``sample_data``, ``sample_valid`` in
      - 3.0 ns
-     - setup -0.434 ns (``sample_data[3]``)
-     - +2.445 ns
+     - setup -0.687 ns (``sample_data[12]``)
+     - +2.582 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 3.4 ns
-     - clock-to-output 3.716 ns (``meas_data[5]``)
-     - +2.123 ns
+     - clock-to-output 4.309 ns (``meas_valid``)
+     - +1.640 ns
 
 .. list-table:: ECO revision, slow corner
    :header-rows: 1
@@ -226,38 +237,45 @@ zero transition on the ports.
      - Slack
    * - ``sample_data``, ``sample_valid`` in
      - 3.9 ns
-     - setup -0.347 ns (``sample_data[3]``)
-     - +1.443 ns
+     - setup -0.142 ns (``sample_data[12]``)
+     - +1.20 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 4.0 ns
-     - clock-to-output 3.716 ns (``meas_data[5]``)
-     - +1.520 ns
+     - clock-to-output 4.309 ns (``meas_valid``)
+     - +1.04 ns
 
 The setup figures are negative because the capture registers are clocked
-about 2 ns after the ``clk_core`` pin. At zero transition the models give
--0.435 ns (base) and -0.330 ns (ECO, ``sample_valid``). With the 7.5 ns
-period and 0.2 ns of setup uncertainty, a sample may then reach the pin up to
-7.735 ns (base) or 7.630 ns (ECO) after the ``clk_core`` edge at the block
-pin. The budget promises it by 5.290 ns (base) or 6.187 ns (ECO), counted from
-the reference register that the SDC picks (2.29 ns after the pin with the late
-derate). The differences are the slacks in the tables. The clock-to-output
-figure at zero transition, 3.659 ns, becomes 3.842 ns with the top's 5% late
-derate, which is the arrival in the block's own timing.
+about 2 ns after the ``clk_core`` pin, and the clock-to-output figures hold
+that insertion delay too. The ECO revision's sample setup figure is 0.55 ns
+later than the base's because of the pin buffer and the 1.5 to 1.8 mm wire
+behind it.
 
-The ECO sample pins each present 0.17 to 0.28 pF, the 1.5 to 1.8 mm wires to
-the capture registers near the west edge, against 0.005 to 0.030 pF in the
-base revision (Liberty pin capacitance). The budgets assume a driver no weaker
-than ``sg13g2_buf_4`` at each input (the sign-off limits' driver), and the
-delay of that driver into the pin counts in the block's share. With that
-driver the flow measured +1.65 ns (base) and +1.25 ns (ECO) of sample setup
-slack (I/O ECO revision, Timing). The other ports keep their budgets in both
-revisions: ``meas_ready`` and ``tic`` in and ``irq`` out 3.0 ns, AHB-Lite 6.75
-ns on ``hclk``.
+Each ECO sample pin is the input of one ``sg13g2_buf_4`` placed at the pin,
+which drives the long wire to the capture registers near the west edge. The
+pins present these capacitances, read from the func slow models:
+
+.. list-table:: Sample pin capacitance
+   :header-rows: 1
+
+   * - Revision
+     - ``sample_data``, ``sample_valid``
+   * - Base (west edge)
+     - 7.2 to 23.4 fF
+   * - ECO (south edge, pin buffers)
+     - 6.3 to 7.3 fF
+   * - ECO of release 1.0.1, without pin buffers
+     - 170 to 276 fF
+
+The budgets assume a driver no weaker than ``sg13g2_buf_4`` at each input
+(the sign-off limits' driver), and the delay of that driver into the pin counts
+in the block's share. The other ports keep their budgets in both revisions:
+``meas_ready`` and ``tic`` in and ``irq`` out 3.0 ns, AHB-Lite 6.75 ns on
+``hclk``.
 
 For hold at the top, the fast models require the samples to stay stable for
-at most 0.518 ns (base) or 0.465 ns (ECO) after the ``clk_core`` edge at the
-block pin, and the stream outputs change no earlier than 1.211 ns after it
-(early arcs, before the top's derate), at the same transitions and load.
+at most 0.613 ns (base) or 0.470 ns (ECO) after the ``clk_core`` edge at the
+block pin, and the stream outputs change no earlier than 1.239 ns after it
+(``meas_data[1]``), at the same transitions and load.
 
 Resets
 ------

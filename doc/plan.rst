@@ -400,7 +400,8 @@ carries under 2 mA and drops about 1.5 mV, and the sign-off run measured
 
 The placer keeps the sample capture registers near the west pins rather than
 at (550, 150) um. The ECO revision's sample nets are therefore 1.5 to 1.8 mm
-long, and still meet the 3.9 ns budget with 1.25 ns to spare.
+long. A buffer at each south pin drives that wire, so the top sees one buffer
+input, and the nets still meet the 3.9 ns budget with 1.20 ns to spare.
 
 ECO provisions
 --------------
@@ -409,8 +410,8 @@ The ECO revision moves the sample pins to the middle of the south edge in the
 same bit order, and tightens the sample input budget to 3.9 ns and the stream
 outputs to 4.0 ns. The base layout already meets 4.0 ns on the stream outputs,
 and keeps the capture registers and free space on the route from the middle of
-the south edge, so the ECO needs only buffers and resizing on the 17 sample
-nets, well under the 400 cells allowed. The clock tree, its gates and every
+the south edge, so the ECO needs only a buffer at each of the 17 sample pins
+and repair on the sample nets, well under the 400 cells allowed. The clock tree, its gates and every
 other pin are frozen.
 
 Verification

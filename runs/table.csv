@@ -44,3 +44,6 @@ make_signoff_6c54d2f_base,whole sign-off (make signoff),0.190,0.000,0.085,3577,0
 make_signoff_6c54d2f_eco,whole sign-off (make signoff),0.190,0.000,0.085,,0,,release 1.0.1: ECO of the same make signoff with its own budgets in the sdc check; DEF 1e0f6735; SIGNOFF PASS 31 passed; eco_cells 0; 1 h 48 min
 release_6c54d2f_base,release sign-off,0.190,0.000,0.085,3577,0,2361957,release 1.0.1: --release -j 4 at 6c54d2f on that make signoff layout; SIGNOFF PASS 30 passed; 54 minutes
 release_6c54d2f_eco,release sign-off,0.190,0.000,0.085,,0,,release 1.0.1: --release -j 4 at 6c54d2f on that make signoff layout; SIGNOFF PASS 31 passed; 56 minutes
+pin_plan_release_1.0.1_again,detailed route,0.582,0.000,0.062,3577,0,,release 1.0.1 global placement taken again through routing with the interface reports; same routed DEF; 1741 congested gcells
+pin_plan_first_route,detailed route,0.302,0.000,0.068,4686,0,,1435 congested gcells; east and north pins by interface; sign-off slack failed at -0.043 ns on the register file read path
+pin_plan_route,detailed route,0.462,0.000,0.069,4686,0,,routed repair aimed 0.45 ns over; sign-off slack and electrical passed (setup +0.144 and hold +0.019 ns)
