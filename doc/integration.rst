@@ -156,8 +156,10 @@ Clocks
 ------
 
 ``clk_core`` enters at the south pin and reaches 12,422 sinks, the SRAM clock
-pins included. The top balances its sample capture against the block's clock
-arrival, so these figures are given for each corner:
+pins included. ``hclk`` enters inside the AHB pin group, between the read
+data and the request pins. The top
+balances its sample capture against the block's clock arrival, so these
+figures are given for each corner:
 
 .. list-table::
    :header-rows: 1
@@ -165,39 +167,41 @@ arrival, so these figures are given for each corner:
    * - Corner
      - Insertion delay
      - Skew
-     - Mean register arrival
+     - Reference register arrival
    * - ``slow_1p08V_125C``
-     - 2.151 to 2.445 ns
-     - 0.293 ns
-     - 2.09 ns
+     - 2.118 to 2.606 ns
+     - 0.488 ns
+     - 2.464 ns
    * - ``typ_1p20V_25C``
-     - 1.372 to 1.567 ns
-     - 0.195 ns
-     - 1.31 ns
+     - 1.348 to 1.667 ns
+     - 0.319 ns
+     - 1.545 ns
    * - ``fast_1p32V_m40C``
-     - 0.918 to 1.062 ns
-     - 0.143 ns
-     - 0.86 ns
+     - 0.907 to 1.126 ns
+     - 0.220 ns
+     - 1.005 ns
 
 Insertion delay and skew are from the project's clock tree check
 (``make check-clock-tree``) on the routed base with the sign-off command's
-parasitics (Whole sign-off runs, Both revisions from a clean checkout), against the limits of 3.0 ns and
-0.6 ns. The latest sink at every corner is the clock pin of
-``u_history.h[0].s[1]``. The mean register arrival is the value from which the
-port budgets count. It was read with the sign-off command's SDC procedures
-(``mean_clock_arrival clk_core``) on the routed base with the views'
-parasitics. The port skew of the registers on port paths is 0.132 ns at the
-slow corner (figure ``port_skew_ns`` of the sign-off clocks check, Whole
-sign-off runs, Both revisions from a clean checkout). The ECO changed no clock net or clock cell (I/O
-ECO revision, Cause and fix), so the figures hold for both revisions.
+parasitics, against the limits of 3.0 ns and 0.6 ns. The earliest sink at
+every corner is the clock pin of ``u_history.h[1].s[0]``. The latest is that
+of ``u_history.h[0].s[2]`` at the slow corner and a channel register at the
+others. The reference register is the one that the SDC picks
+(``at_mean_arrival clk_core``) as the mean clock arrival, from which the port
+budgets count. ``scripts/clock_arrival.tcl`` gives its arrival with the
+views' parasitics of each corner. The port skew of the registers on port
+paths is 0.132 ns at the slow corner (figure ``port_skew_ns`` of the sign-off
+clocks check). The ECO changed no clock net or clock cell, so the figures
+hold for both revisions.
 
 The Liberty models carry the clock tree inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``
-(2.01 and 2.35 ns at the slow corner for a 0.1 ns clock transition), and every
-setup, hold and clock-to-output arc counts from the ``clk_core`` pin. A top
-that launches the samples from registers clocked at the block's mean register
-arrival meets the budgets below as they are written. ``hclk`` budgets count
-from the mean arrival at the ``hclk`` registers in the same way.
+(1.876 and 2.504 ns at the slow corner for a 0.1 ns clock transition, read by
+``scripts/liberty_ports.py``), and every setup, hold and clock-to-output arc
+counts from the ``clk_core`` pin. A top that launches the samples from
+registers clocked at the block's reference arrival meets the budgets below as
+they are written. ``hclk`` budgets count from the reference arrival at the
+``hclk`` registers in the same way (0.687 ns at the slow corner).
 
 Port budgets
 ------------

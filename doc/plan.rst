@@ -345,7 +345,7 @@ from the top as one bundle, so a group stands beside the cells that serve it.
      - ``hrdata[0]`` to ``[31]``, ``hreadyout``, ``hresp``, ``hclk``,
        ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
        ``haddr[0]`` to ``[15]``, ``hwdata[0]`` to ``[31]``
-     - ``hclk`` on the mean height of the ``hclk`` sinks
+     - ``hclk`` aimed at the mean height of the ``hclk`` sinks
    * - Epoch and interrupt
      - east
      - ``tic``, ``irq``
@@ -374,8 +374,9 @@ sinks, and the tree root's wire is shortest. In the current netlist the
 anchors are 34 um for the stream, 702 um for the AHB slave and 728 um for
 ``tic`` and ``irq``, which gives the stream 27 to 304 um, the AHB group 494
 to 877 um and ``tic`` and ``irq`` 893 to 898 um. The stream group meets the
-core's south end, and the AHB group the memory halo, so ``tic`` and ``irq``
-stand 165 um north of their anchor.
+core's south end, and the AHB group is pushed down from the memory halo, so
+``hclk`` stands at 637 um, 64 um south of its anchor, and ``tic`` and ``irq``
+stand 165 um north of theirs.
 
 The scan chains are stitched by location over the whole core after the first
 placement, so their ends are spread across it. The north edge is free only

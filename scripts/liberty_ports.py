@@ -148,5 +148,19 @@ def main():
                 line += f"; {key} {low:.3f} ({low_pin}) to {high:.3f} ns ({high_pin})"
         print(line)
 
+    for clock in ("clk_core", "hclk"):
+        paths = {}
+        for arc in pins[clock][3]:
+            kind = arc[0] == "timing" and arc[2].get("timing_type")
+            if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            for table in arc[3]:
+                if table[0] in ("cell_rise", "cell_fall"):
+                    value = lookup(table, templates, variables)
+                    paths[kind] = min(paths.get(kind, value), value) if kind.startswith("min") else max(paths.get(kind, value), value)
+        if len(paths) != 2:
+            sys.exit(f"{clock} has no clock tree path arcs")
+        print(f"{clock}: clock tree path {paths['min_clock_tree_path']:.3f} to {paths['max_clock_tree_path']:.3f} ns")
+
 
 main()
