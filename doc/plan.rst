@@ -172,6 +172,17 @@ Crossings
      - ``clk_core``, ``hclk``
      - core reset
      - ``reset_sync`` in each domain
+   * - ``hclk``
+     - ``scan_out[7]`` (timed on ``clk_core``)
+     - the register that ends scan chain 7
+     - static: the port carries data only in shift mode
+
+Scan chain 7 ends on an ``hclk`` register, which the stitch by location
+chooses: ``u_ahb.bridge_addr[4]`` in the layouts of release 1.1, a register of
+the bridge's write data in those of release 1.0.1. The sign-off configuration
+names that register in its static crossing, so a layout whose stitch ends
+the chain elsewhere needs the entry changed, and the crossings check of the
+sign-off command fails until it is.
 
 Every crossing path is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of one ``clk_core`` period (7.5 ns) with its hold
