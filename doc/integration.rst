@@ -10,9 +10,9 @@ order, and tightens the sample input and stream output budgets. Every other
 pin, the power grid and the clock tree are the same in both. The top uses the
 revision that matches its own floorplan revision.
 
-Both revisions are signed off: their whole sign-off runs, made one after the
-other by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS (Whole
-sign-off runs, Both revisions from a clean checkout). The sign-off command
+Both revisions are signed off at release 1.1: their whole sign-off runs,
+made one after the other by ``make signoff`` from a clean checkout, ended in
+SIGNOFF PASS (Releases, Release 1.1). The sign-off command
 holds each revision to its own port budgets: the ECO revision's 3.9 ns sample
 inputs and 4.0 ns stream outputs stand in a limits file of the revision,
 which its configuration includes ahead of the block's limits (Port budgets).
@@ -128,17 +128,18 @@ The block's share, at the full-load workload, fed along every TopMetal1 strap:
      - Drop in the block
      - Left to the top
    * - ``VDD``
-     - 0.04% (0.52 mV)
-     - 2.96%
+     - 0.03% (0.39 mV)
+     - 2.97%
    * - ``VSS``
-     - 0.02% (0.29 mV)
-     - 2.98%
+     - 0.04% (0.45 mV)
+     - 2.96%
 
-The drops come from the sign-off command's ir check in the whole runs of the
-base layout (Whole sign-off runs, Figures of the first run), at 68.79 mW of
-standard-cell power and 15.11 mW in the memories (typical corner, workload
-run). The ECO revision passed the same check (I/O ECO revision, Equivalence
-and sign-off) with the same grid. The figure holds each strap at the supply
+The drops come from the sign-off command's ir check in the whole run of the
+base layout of release 1.1 (Releases, Release 1.1), at 84.27 mW in all, of
+which 69.16 mW in the standard cells and 15.11 mW in the memories (typical
+corner, workload run). The ECO revision passed the same check with the same
+grid, at the same drops (0.39 and 0.45 mV) and 84.37 mW in all. Release 1.0.1 had 0.52 mV on ``VDD`` and 0.29 mV on
+``VSS`` at 68.79 mW of standard-cell power. The figure holds each strap at the supply
 along its whole length, so the drop along a strap between the top's TopMetal2
 crossings counts in the top's share. The plan estimates under 2 mA in a strap
 and about 1.5 mV along its whole length at 100 mW (plan, Floorplan).

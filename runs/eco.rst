@@ -9,6 +9,11 @@ is of its run on the base layout with 2,361,957 um2 of design area. On the
 base layout routed ten minutes before it, the ECO gave the same result (no
 logic cell changed, 1.19 ns of sample setup slack).
 
+The figures below are of the layouts of release 1.0 and 1.0.1. Release 1.1
+rebuilt the revision on the pin plan's base layout, where the west sample pins
+stand at y = 274.68 to 341.88 um, and added a buffer at each south sample pin
+(``runs/pin_plan.rst``, ECO revision).
+
 Pins
 ----
 

@@ -36,10 +36,12 @@ anchor:
    floorplan: ahb pins from y 494.34 to 876.54 um, anchor 701.57 um
    floorplan: event pins from y 893.34 to 897.54 um, anchor 728.10 um
 
-The test group stands from x = 526.56 to 600.00 um on the north edge, and
-the sample pins keep y = 274.68 to 341.88 um on the west edge, as in release
-1.0.1. ``doc/pin_order_base.inc`` and ``doc/pin_order_eco.inc`` hold the
-new order of every pin.
+The test group stands from x = 526.56 to 600.00 um on the north edge. The
+sample pins keep their region and bit order on the west edge, and the pin
+placer now puts them at y = 274.68 to 341.88 um, 121.8 um south of release
+1.0.1's 396.48 to 463.68 um (read from the floorplan DEF of release 1.0.1,
+rebuilt at its commit). ``doc/pin_order_base.inc`` and
+``doc/pin_order_eco.inc`` hold the new order of every pin.
 
 The floorplan check holds each group to its edge, contiguous and with every
 bus in bit order, on both revisions. ``make check-floorplan-fault`` shows it
@@ -110,7 +112,10 @@ slack. The stream loses 0.25 ns at global route because its group now
 starts at the core's south end, below the stream's output registers, and
 the AHB group gains 0.46 ns beside its slave. The overflow against the
 capacity cuts grew by 31% in tracks on 6% fewer gcell edges, and the
-congestion report has 18% fewer congested gcells. Both layouts route in
+congestion report has 18% fewer congested gcells. Most of the congested
+gcells stand in the channel between the two memory stacks
+(``runs/congestion.png``, the congestion report of the new layout's last
+global route drawn by ``make congestion-picture``). Both layouts route in
 detail without a violation, as every layout since the first route has at this
 level of overflow, so the layout was routed from this global route.
 
@@ -200,6 +205,12 @@ now stands at the north end of the stream group, 270 um from
 Not checked
 -----------
 
-The placement and global route figures are the router's estimates. No
-whole sign-off run was made on the layouts before the ``make signoff`` of the
-release. The pin positions were not tried against a chip top.
+The placement and global route figures are the router's estimates. The
+runs above checked slack, electrical, clocks, frozen and goals on the new
+layouts, and not crossings: the first ``make signoff`` of the release, of
+commit 8029798, failed the crossings check of both revisions, because the
+stitch by location of the new layouts ends scan chain 7 on another ``hclk``
+register and the configuration's static entry for ``scan_out[7]`` still named
+the old one. With the entry changed, the ``make signoff`` of commit ece9120
+passed both whole runs (``runs/release.rst``, Release 1.1). The pin positions
+were not tried against a chip top.

@@ -1,6 +1,251 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ece9120. Its RTL and netlist are those of release
+1.0.1, and its layouts are new (base DEF ``5fc0e136``, ECO DEF
+``ce9023d4``):
+
+- The floorplan script places the east and north pins by interface, each
+  group contiguous and in bit order beside the cells that serve it, and the
+  floorplan check holds that order (``runs/pin_plan.rst``).
+- Each ECO sample pin drives one ``sg13g2_buf_4`` at the pin: 17 cells, the
+  revision's ``eco_cells``, with the clock tree frozen.
+- The repair on routed wires aims 0.45 ns over the setup target.
+- The sign-off configuration's static crossing at ``scan_out[7]`` names the
+  ``hclk`` register that ends scan chain 7 in the new layouts,
+  ``u_ahb.bridge_addr``.
+
+A first make signoff, of commit 8029798
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran at its defaults in a fresh clone of 8029798 with an
+empty ``build/`` and the specification's lock beside it, from 00:58:06 UTC on
+2026-12-22. It built the layouts above in 4 minutes 41 seconds, and the base
+whole run (01:02:47 to 01:52:28) ended in::
+
+   FAIL  crossings    5 of 7 items passed, 126 s
+           fail static/u_ahb.bridge_wdata: u_ahb.bridge_wdata, scan_out: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names it)
+           fail qualified/u_ahb.bridge_addr: scan_out[7] takes u_ahb.bridge_addr with no select, enable or clock gate that follows from a listed synchroniser out of hclk (data that is only flagged valid is of the scheme other)
+   SIGNOFF FAIL pordenone_bb (not signed off): 29 passed; failed: crossings; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed, DRC and the record included. The stitch by
+location of the new layouts ends scan chain 7 on ``u_ahb.bridge_addr[4]``,
+where release 1.0.1's ended on a register of the bridge's write data, and the
+configuration's static entry for ``scan_out[7]`` still named the write data.
+The pin plan's runs before this one had checked slack, electrical, clocks,
+frozen and goals on the new layouts, and not crossings. The ECO whole run
+failed the crossings check in the same way and passed every group up to the
+mutants; it was stopped during its DRC, and the base release run, started at
+01:49:14, ended at 02:23:52 with the same failure and 29 groups passed. The
+base layout's checks of that ``make signoff`` passed (scan shift, four-state
+simulation, clock tree, idle power, targets, floorplan and pin order).
+
+Commit ece9120 names ``u_ahb.bridge_addr`` in the static entry of both
+configurations. ``signoff run --only crossings`` on the same layouts then
+passed 7 of 7 items in both revisions, and the ``make signoff`` below was
+started from a fresh clone of ece9120.
+
+Clean-checkout make signoff, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran at its defaults (``THREADS`` 8, ``SIGNOFF_JOBS`` 7) in
+a fresh clone of ece9120 with an empty ``build/`` and the specification's
+lock beside it, on this machine of 15 cores and 47.2 GiB, from 02:37:19 to
+04:41:46 UTC on 2026-12-22 (2 hours 4 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Time
+     - Result
+   * - synthesis to GDS of both revisions, with their views
+     - 02:37:19 to 02:41:54
+     - 4 minutes 35 seconds
+     - DEF hashes base ``5fc0e136``, ECO ``ce9023d4``, those of the clone of
+       8029798 and of the pin plan's runs
+   * - base whole run, ``-j 7``
+     - 02:41:54 to 03:33:43
+     - 52 minutes, beside the base release run from 03:11
+     - SIGNOFF PASS pordenone_bb: 30 passed
+   * - ECO whole run, ``-j 7``, with the base layout's checks beside it
+     - 03:33:43 to 04:25:43
+     - 52 minutes, beside the release runs
+     - SIGNOFF PASS pordenone_bb_eco: 31 passed; base checks passed (03:33
+       to 03:52)
+   * - ECO layout's checks
+     - 04:25:43 to 04:41:43
+     - 16 minutes
+     - passed
+
+``signoff/pending`` was empty. Both runs passed the lock and record items,
+the ECO run's sdc check held the revision's 3.9 and 4.0 ns budgets (23 of 23
+items), and its frozen check found only the 17 sample pins changed, as its
+configuration allows. The DRC check is the longest path of each run:
+3,100 s (base) and 3,110 s (ECO), the kit's extra rule sets included. In
+release 1.0.1 it took 6,318 and 6,450 s on this machine; the cause of the
+difference was not looked into.
+
+Memory, sampled every 5 seconds by ``scripts/peak_memory.py`` watching the
+process tree of the rule from the start of the base whole run
+(``build/signoff/memory.txt``):
+
+.. code-block:: text
+
+   samples: 1432, every 5 s, over 119.9 min
+   machine memory: 47.2 GiB
+   peak of pordenone_bb: 23.3 GiB at minute 12
+   peak of pordenone_bb_eco: 25.3 GiB at minute 65
+   peak of the runs together: 25.3 GiB at minute 65
+   peak of the whole process tree: 25.9 GiB at minute 65
+   peak in use on the machine: 35.4 GiB at minute 85
+
+The machine figure includes the release runs, which ran beside the rule from
+03:11. ``make signoff`` at its defaults therefore needs about 26 GiB, and
+took 2 hours 4 minutes on this machine.
+
+Release runs, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release runs (``signoff run <configuration> --release -j 4 --out`` a
+folder of their own) read the same clone and its layouts, beside the
+``make signoff``: the base from 03:11:01, during the base whole run's DRC,
+and the ECO from 03:56:48, after the ECO whole run's memory peak. Each was
+started with its out-of-memory score raised, so that the kernel would end it
+before the rule, and with a watch that would stop it below 3 GiB of available
+memory; neither came into play. A release of over 10,000 cells leaves out the
+kit's extra DRC rule sets, which the whole runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Commit
+     - UTC
+     - Verdict
+   * - base
+     - ece9120
+     - 03:11:01 to 03:45:23 (34 minutes)
+     - SIGNOFF PASS pordenone_bb: 30 passed
+   * - ECO
+     - ece9120
+     - 03:56:48 to 04:27:35 (31 minutes)
+     - SIGNOFF PASS pordenone_bb_eco: 31 passed
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  crossings    7 of 7 items passed, 121 s
+   PASS  slack        42 of 42 items passed, 467 s
+   PASS  clocks       16 of 16 items passed, 956 s
+   PASS  sdc          23 of 23 items passed, 956 s
+   PASS  lvs          11 of 11 items passed, 1175 s
+   PASS  drc          3 of 3 items passed, 1668 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  ir           2 of 2 items passed, 1714 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pordenone_bb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  crossings    7 of 7 items passed, 148 s
+   PASS  frozen       5 of 5 items passed, 405 s
+   PASS  slack        42 of 42 items passed, 449 s
+   PASS  lvs          11 of 11 items passed, 914 s
+   PASS  drc          3 of 3 items passed, 1318 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  clocks       16 of 16 items passed, 1480 s
+   PASS  sdc          23 of 23 items passed, 1481 s
+   PASS  ir           2 of 2 items passed, 1594 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pordenone_bb_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record items compare every recorded figure with the committed
+``runs/signoff.csv``: setup slack +0.144 ns, hold slack +0.019 ns (ECO
++0.019), ``eco_cells`` 17, and 256 ``hclk`` cycles for the slowest
+candidate's software loop among them.
+
+Views, release 1.1
+~~~~~~~~~~~~~~~~~~
+
+``make views`` and ``make eco-views`` built these in the same ``make
+signoff``. Hashes are the first eight hex digits of SHA-256; the clean clone
+of 8029798 gave the same ones, the GDS files aside, whose headers carry the
+date of writing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base
+     - ECO
+   * - ``pordenone_bb.gds``
+     - ``7b5ba4c1``
+     - ``99b9d837``
+   * - ``pordenone_bb.v`` (base with filler cells, ECO without)
+     - ``1823a801``
+     - ``b2d9907b``
+   * - ``pordenone_bb.lef`` (abstract)
+     - ``a91b471e``
+     - ``c1bd5144``
+   * - ``pordenone_bb.pins``
+     - ``3499ab86``
+     - ``0e9080b7``
+   * - ``pordenone_bb.sdc``
+     - ``8f1e281a``
+     - ``5ab8a7fb``
+   * - ``pordenone_bb_func_slow.lib``
+     - ``46d29c58``
+     - ``b40bfef1``
+   * - ``pordenone_bb_func_typ.lib``
+     - ``2f02228d``
+     - ``fa9bddaa``
+   * - ``pordenone_bb_func_fast.lib``
+     - ``413727ff``
+     - ``67400c36``
+   * - ``pordenone_bb_shift_slow.lib``
+     - ``579bc3c6``
+     - ``f6e6ff22``
+   * - ``pordenone_bb_shift_typ.lib``
+     - ``926f2fce``
+     - ``7db4207a``
+   * - ``pordenone_bb_shift_fast.lib``
+     - ``93ba6431``
+     - ``72c9f8e2``
+   * - ``pordenone_bb_slow.spef``
+     - ``1061959f``
+     - ``f27b3fb6``
+   * - ``pordenone_bb_typ.spef``
+     - ``e129a59f``
+     - ``81092d45``
+   * - ``pordenone_bb_fast.spef``
+     - ``b6aaaefe``
+     - ``9cae0dc2``
+
+The pin order tables of the integration notes (the script of ``make
+pin-order-doc``), the placed picture of the README and the congestion map,
+drawn from the layouts of this ``make signoff``, equal the committed
+``doc/pin_order_base.inc``, ``doc/pin_order_eco.inc``, ``doc/layout.png`` and
+``runs/congestion.png`` byte for byte.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. Three mutants survive the mutant check, which
+passes its bars (``runs/mutants.rst``). Density is not checked by the
+command, and the block carries no metal fill. The pin positions have not been
+tried against a chip top, and the shift models have not been used in a
+top-level scan run. The figures that only a whole run measures (wire length,
+power, area) stand in ``runs/signoff.csv`` at release 1.0.1's values, which
+the runs above matched within the record's tolerance: wire length 6,631,511
+um against 6,518,240 um, 84.27 mW against 83.90 mW, and 1,461,325 um2 of cell
+area against 1,472,840 um2 (base).
+
 Release 1.0.1
 -------------
 

@@ -1,6 +1,155 @@
 Whole sign-off runs
 ===================
 
+Release 1.1, from a clean checkout
+----------------------------------
+
+``make signoff`` at its defaults ran in a fresh clone of commit ece9120 with
+an empty ``build/`` and the specification's lock beside it, on the layouts of
+the pin plan (base DEF ``5fc0e136``, ECO DEF ``ce9023d4``). Its steps, times
+and memory are in ``runs/release.rst`` (Release 1.1). Both whole runs ended
+in SIGNOFF PASS, the lock and record items passed, and the record's figures
+lie within the command's tolerance of the committed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  crossings    7 of 7 items passed, 131 s
+   PASS  slack        42 of 42 items passed, 222 s
+   PASS  clocks       16 of 16 items passed, 358 s
+   PASS  sdc          23 of 23 items passed, 362 s
+   PASS  lvs          11 of 11 items passed, 857 s
+   PASS  ir           2 of 2 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 3100 s
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pordenone_bb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  crossings    7 of 7 items passed, 161 s
+   PASS  slack        42 of 42 items passed, 320 s
+   PASS  frozen       5 of 5 items passed, 437 s
+           note: pins: frozen.except allows 17 changes
+   PASS  clocks       16 of 16 items passed, 556 s
+   PASS  sdc          23 of 23 items passed, 556 s
+   PASS  ir           2 of 2 items passed, 1125 s
+   PASS  lvs          11 of 11 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 3110 s
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pordenone_bb_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+(Excerpts: the other groups of each run passed too, and every group's line
+is in the run's log.)
+
+.. list-table:: Worst slack of each mode and corner, release 1.1 (ns; TNS is 0 everywhere)
+   :header-rows: 1
+
+   * - Revision, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - base, ``func``
+     - +0.144
+     - +2.624
+     - +3.101
+     - +0.206
+     - +0.135
+     - +0.077
+   * - base, ``shift``
+     - +0.880
+     - +3.451
+     - +4.927
+     - +0.205
+     - +0.066
+     - +0.019
+   * - ECO, ``func``
+     - +0.144
+     - +2.024
+     - +2.504
+     - +0.206
+     - +0.135
+     - +0.077
+   * - ECO, ``shift``
+     - +0.879
+     - +3.451
+     - +4.926
+     - +0.205
+     - +0.064
+     - +0.019
+
+The worst setup path of both revisions runs from
+``u_regs.access_address[6]`` to ``u_regs.bridge_rdata[4]`` at the slow
+corner, the register file's read path. The base's worst is the stream
+output ``meas_valid`` against its 3.4 ns budget at the typical corner, and a
+channel accumulator register into the lockup latch of scan chain 7 at the
+fast corner. At both corners the ECO's worst is ``sample_data[12]`` to ``u_intake.capture_data[12]``, the
+long south-edge route behind the pin buffer against the 3.9 ns budget. The
+worst hold path in mode ``func`` is a history memory's data or address; in
+mode ``shift`` at the typical and fast corners it is
+``u_ahb.bridge_addr[4]`` to ``scan_out[7]``, the end of scan chain 7
+(``runs/pin_plan.rst``, Routing and sign-off timing).
+
+Static IR drop is 0.387 mV on ``VDD`` (0.03%) and 0.449 mV on ``VSS``
+(0.04%) in both, at 84.27 mW (base) and 84.37 mW (ECO) on the workload. The
+command's clock figures at the slow corner are 2.396 ns (ECO 2.399) of mean
+latency, 0.310 ns of skew and 0.131 ns of port skew, with 64 ps of clock slew
+at the typical corner. The ECO's netlist comparison finds 17 cells added and
+none resized, moved or removed (``eco_cells`` 17 of at most 400), 34 nets
+rerouted, and no change to the clock tree, the outline, the logic or any pin
+but the 17 sample pins.
+
+The project's checks of the same ``make signoff``:
+
+.. code-block:: text
+
+   base: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   base: PASS xprop: 0 cycles with an unknown control output
+   base: PASS clock_tree: insertion 2.606 ns (limit 3.0), skew 0.488 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   base: PASS idle_power: 3.58% of full load (idle 2.474 mW, workload 69.162 mW, limit 15%)
+   base: PASS idle_power: idle 2.1832 mW against full load 61.3824 mW, 3.6% (limit 15%), route with sign-off parasitics
+   base: PASS targets: floorplan: floorplan utilization 52.07%, ...; route: route utilization 56.59%, ...
+   eco: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   eco: PASS xprop: 0 cycles with an unknown control output
+   eco: PASS clock_tree: insertion 2.609 ns (limit 3.0), skew 0.488 ns (limit 0.6), 3 of 3 corners, eco, sign-off parasitics
+   eco: PASS idle_power: 3.78% of full load (idle 2.618 mW, workload 69.260 mW, limit 15%)
+   eco: PASS idle_power: idle 2.3280 mW against full load 61.4802 mW, 3.8% (limit 15%), eco with sign-off parasitics
+   eco: PASS targets: floorplan: floorplan utilization 52.07%, ...; eco: eco utilization 56.59%, ...
+
+.. list-table:: Clock tree of every ``clk_core`` sink, 12,422 with the SRAM clocks, release 1.1 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Base insertion
+     - Base skew
+     - ECO insertion
+     - ECO skew
+   * - slow
+     - 2.118 to 2.606
+     - 0.488
+     - 2.121 to 2.609
+     - 0.488
+   * - typ
+     - 1.348 to 1.667
+     - 0.319
+     - 1.350 to 1.668
+     - 0.319
+   * - fast
+     - 0.907 to 1.126
+     - 0.220
+     - 0.908 to 1.127
+     - 0.220
+
+The largest skew at the slow corner lies between two SRAM clock pins,
+``u_history.h[1].s[0]`` (earliest) and ``u_history.h[0].s[2]`` (latest).
+Release 1.0.1 had 2.445 ns of insertion and 0.293 ns of skew at the slow
+corner (Both revisions from a clean checkout, below).
+
 Both revisions from a clean checkout
 ------------------------------------
 

@@ -47,3 +47,10 @@ release_6c54d2f_eco,release sign-off,0.190,0.000,0.085,,0,,release 1.0.1: --rele
 pin_plan_release_1.0.1_again,detailed route,0.582,0.000,0.062,3577,0,,release 1.0.1 global placement taken again through routing with the interface reports; same routed DEF; 1741 congested gcells
 pin_plan_first_route,detailed route,0.302,0.000,0.068,4686,0,,1435 congested gcells; east and north pins by interface; sign-off slack failed at -0.043 ns on the register file read path
 pin_plan_route,detailed route,0.462,0.000,0.069,4686,0,,routed repair aimed 0.45 ns over; sign-off slack and electrical passed (setup +0.144 and hold +0.019 ns)
+make_signoff_8029798_base,whole sign-off (make signoff),0.144,0.000,0.019,4686,0,,release 1.1 first try: clean checkout of 8029798 at the defaults; DEF 5fc0e136; SIGNOFF FAIL 29 passed: crossings failed on the static entry of scan_out[7] that named release 1.0.1's chain end; 50 min
+make_signoff_8029798_eco,whole sign-off (make signoff),0.144,0.000,0.019,,0,,release 1.1 first try: ECO of the same make signoff; DEF ce9023d4; crossings failed as in the base and every group up to mutants passed; stopped during DRC
+release_8029798_base,release sign-off,0.144,0.000,0.019,4686,0,,release 1.1 first try: --release -j 4 at 8029798 on that layout; SIGNOFF FAIL 29 passed: crossings as in the whole run; 35 minutes
+make_signoff_ece9120_base,whole sign-off (make signoff),0.144,0.000,0.019,4686,0,,release 1.1: clean checkout of ece9120 at the defaults with the lock beside it; DEF 5fc0e136; SIGNOFF PASS 30 passed; 52 min
+make_signoff_ece9120_eco,whole sign-off (make signoff),0.144,0.000,0.019,,0,,release 1.1: ECO of the same make signoff; DEF ce9023d4; SIGNOFF PASS 31 passed; eco_cells 17 (pin buffers); clock tree frozen; 52 min
+release_ece9120_base,release sign-off,0.144,0.000,0.019,4686,0,,release 1.1: --release -j 4 at ece9120 on that make signoff layout; SIGNOFF PASS 30 passed; 34 minutes
+release_ece9120_eco,release sign-off,0.144,0.000,0.019,,0,,release 1.1: --release -j 4 at ece9120 on that make signoff layout; SIGNOFF PASS 31 passed; 31 minutes
