@@ -107,3 +107,13 @@ max = 64
 [[goal]]
 figure = "die_area_um2"
 max = 4340000
+
+# standard-cell power at full load, on the workload at the typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 62.2
