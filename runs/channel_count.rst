@@ -45,4 +45,8 @@ comes nearest, at 55,035. The worst slack by synthesis's own estimate was
 channel NCO paths, and layout closes these at 10 channels (see the layout
 runs).
 
-The count was not repeated on later RTL. The package was left at 10.
+The count was not repeated on later RTL. The package sets 8 channels
+(``NUM_CHANNELS`` = 8 in ``rtl/pordenone_pkg.sv``, from commit a53c6db on), the
+count that comes nearest the estimate; every layout and sign-off run since
+then is at 8 channels. An earlier version of this record said that the
+package was left at 10, which was wrong.
