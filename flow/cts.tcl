@@ -54,10 +54,55 @@ foreach group [$block getGroups] {
 # the kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger.
 set clock_cluster_size 8
 set clock_tree_options {}
+
+# one buffer behind each synthesis clock gate
+# the tree builder gave each synthesis gate of up to eight registers a tree of its own, a root buffer
+# and two or three leaves: 3,498 buffers that took 8.9 mW of release 1.1's 69.2 mW of standard-cell
+# power (runs/power.rst). Each such gate now drives one buffer at the middle of its registers, which
+# drives them, and the tree is built to the gates. Driven by the gate alone, its registers saw clock
+# edges of up to 0.2 ns at the typical corner, where the tree gives them 0.065 ns.
+set gate_buffer_cell sg13g2_buf_4
+set gate_buffer_master [[ord::get_db] findMaster $gate_buffer_cell]
+set leaf_clock_gates {}
+set gate_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    if {[string match u_cg_* [$inst getName]] || [string match g_channel_gate* [$inst getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] > $clock_cluster_size} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set index [llength $gate_buffers]
+    set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$index]
+    set buffer_net [odb::dbNet_create $block clknet_gate_$index]
+    $buffer_net setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    lappend leaf_clock_gates [$inst getName]
+    lappend gate_buffers [$buffer getName]
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells $gate_buffers]
+puts "clock: [llength $gate_buffers] synthesis clock gates drive one buffer each"
+
+# the tree's own buffers no larger than sg13g2_buf_8 but at the root
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 }
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter 100 {*}$clock_tree_options
 
 # depth of the unit and channel gates below the clock port

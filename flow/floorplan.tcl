@@ -262,8 +262,22 @@ place_pin -pin_name rst_core_n -layer $pin_layer_vertical \
 
 # probe placement for the pin plan
 # the interfaces' pins stand beside the cells that serve them, so a placement without the pins finds
-# those cells first. Its cells are unplaced again, and the next stage places them anew.
+# those cells first. Its cells are unplaced again, and the next stage places them anew. The ports but
+# the two placed ones are cut from their nets for it: left on, the unplaced pins drew the cells of
+# their nets to the core's south end, and the stream's 66 output registers and its ready input's gates,
+# which the stream group's anchor averages, lay between y = 22 and 49 um (anchor 33.92 um), while the
+# stream's other cells lay about y = 444 um (runs/power.rst, Stream pins).
+set cut_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core rst_core_n}} continue
+    lappend cut_ports $bterm $net
+    $bterm disconnect
+}
 global_placement -skip_io -density $place_density
+foreach {bterm net} $cut_ports {
+    $bterm connect $net
+}
 proc net_cells {names} {
     set cells {}
     foreach name $names {
