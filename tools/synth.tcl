@@ -17,9 +17,12 @@ set_design_rules -same_polarity
 
 # fine-grain clock gates on enable-loaded banks
 # the inferred gates get their test enable tied low here. The scan swap of the layout ties them to
-# the RTL's own gate_test_enable.
+# the RTL's own gate_test_enable. With -max_bits the gates are sized for the layout, which gives each
+# gate one buffer and no tree of its own: 1,335 gates of up to eight registers, where the default
+# (cost and drive) gave 1,790 of up to six, and the clock network's power fell from 22.7 to 18.3 mW
+# (runs/power.rst).
 set_reset_inputs {rst_core_n hresetn}
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 32
 
 read_rtl -top $::env(TOP) -include rtl {*}$::env(RTL_FILES)
 link_design $::env(TOP)
