@@ -59,8 +59,9 @@ set clock_tree_options {}
 # the tree builder gave each synthesis gate of up to eight registers a tree of its own, a root buffer
 # and two or three leaves: 3,498 buffers that took 8.9 mW of release 1.1's 69.2 mW of standard-cell
 # power (runs/power.rst). Each such gate now drives one buffer at the middle of its registers, which
-# drives them, and the tree is built to the gates. Driven by the gate alone, its registers saw clock
-# edges of up to 0.2 ns at the typical corner, where the tree gives them 0.065 ns.
+# drives them, and the tree is built to the gates. The tree builder adds a small tree behind the
+# buffer only where the gate's registers lie far apart. Driven by the gate alone, its registers saw
+# clock edges of up to 0.2 ns at the typical corner, where the tree gives them 0.065 ns.
 set gate_buffer_cell sg13g2_buf_4
 set gate_buffer_master [[ord::get_db] findMaster $gate_buffer_cell]
 set leaf_clock_gates {}
