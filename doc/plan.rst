@@ -258,7 +258,12 @@ Clock gating, idle power and scan
 
 Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit in the first levels of
 the tree, one per channel and one each for the intake, loop engine, scorer,
-history and stream. ``core_regs`` alone runs on the free clock and computes
+history and stream. Below them, synthesis turns the enables of register banks
+of four bits or more into gates of up to eight registers (1,335 gates). The
+tree is built to these gates, and each drives one ``sg13g2_buf_4`` at the
+middle of its registers, which drives them. Where a gate's registers lie far
+apart, the tree builder adds a small tree behind that buffer (60 of the 1,335
+gates, 256 buffers, in the release 1.2 layout). ``core_regs`` alone runs on the free clock and computes
 the enables from flops; every gate also opens for each register write into
 its unit. With every channel disabled only ``core_regs``, the AHB side and
 the gate cells toggle, which is what the 15% idle target rests on. The gates
@@ -327,8 +332,9 @@ west column's channels open onto the channel tiles west of it.
        registers
 
 Pins are grouped by interface, each group one run of pins on its edge in
-the order below (south to north on the east edge, west to east on the north
-edge), with every bus in bit order. Chip integration routes each interface
+the order below (south to north on the east edge, where the groups follow
+their anchors, and west to east on the north edge), with every bus in bit
+order. Chip integration routes each interface
 from the top as one bundle, so a group stands beside the cells that serve it.
 
 .. list-table:: Pin groups
@@ -368,26 +374,28 @@ from the top as one bundle, so a group stands beside the cells that serve it.
      - east end of the span west of the history block
 
 The east groups share the edge from 4.2 um above the core's south edge to
-4.2 um below the memory halo, 871 um in all. The pins stand on Metal3 at a
+4.2 um below the memory halo, 866 um in all (871 um in release 1.1). The pins stand on Metal3 at a
 pitch of 4.2 um (ten horizontal tracks), the same as release 1.0, so the 161
 east pins take 664 um and leave about 200 um between groups. The test pins
 stand on Metal2 at 4.32 um (nine vertical tracks).
 
 The position of a group along its edge comes from a probe placement in the
-floorplan script: the cells are placed once with the pins ignored, the mean
-height of the cells on each group's port nets (for the AHB group, of the
-``hclk`` sinks) is taken as that group's anchor, and the cells are unplaced
-again. Each group is centred on its anchor, and where two groups would
+floorplan script: the cells are placed once with every port but ``clk_core``
+and ``rst_core_n`` cut from its net, the mean height of the cells on each
+group's port nets (for the AHB group, of the ``hclk`` sinks) is taken as that
+group's anchor, the ports are joined again and the cells are unplaced. Each group is centred on its anchor, and where two groups would
 overlap they are pushed apart, 16.8 um (four pitches) between groups, and held
 inside the span. The AHB group has its clock and reset in the middle, between
 the read data and the request, so ``hclk`` enters level with the middle of its
 sinks, and the tree root's wire is shortest. In the current netlist the
-anchors are 34 um for the stream, 702 um for the AHB slave and 728 um for
-``tic`` and ``irq``, which gives the stream 27 to 304 um, the AHB group 494
-to 877 um and ``tic`` and ``irq`` 893 to 898 um. The stream group meets the
-core's south end, and the AHB group is pushed down from the memory halo, so
-``hclk`` stands at 637 um, 64 um south of its anchor, and ``tic`` and ``irq``
-stand 165 um north of theirs.
+anchors are 642 um for the stream, 813 um for the AHB slave and 815 um for
+``tic`` and ``irq``, which gives the stream 193 to 470 um, the AHB group 487
+to 869 um and ``tic`` and ``irq`` 886 to 890 um. The groups meet the memory
+halo and are pushed south, so ``hclk`` stands at 630 um, 183 um south of its
+anchor, and the stream's middle pin 311 um south of its anchor. With the
+ports left on their nets, the unplaced pins drew their cells to the core's
+south end: in release 1.1 the stream's anchor was 34 um, and its pins stood
+from 27 to 304 um, below its output registers.
 
 The scan chains are stitched by location over the whole core after the first
 placement, so their ends are spread across it. The north edge is free only
@@ -407,13 +415,14 @@ cells would run parallel to the Metal1 rails and leave rails unfed, so Metal5
 carries supply only over the memories. TopMetal2 is left to the top. Static IR
 drop must be at most 3% per rail, fed at the TopMetal1 pins. The TopMetal1
 straps are 6 um wide at a 60 um pitch: at 100 mW (83 mA at 1.2 V) a strap
-carries under 2 mA and drops about 1.5 mV, and the sign-off run measured
-0.04% on VDD and 0.02% on VSS, which leaves nearly all of the 3% to the top.
+carries under 2 mA and drops about 1.5 mV, and the release 1.2 whole run
+measured 0.05% on VDD and 0.04% on VSS, which leaves nearly all of the 3% to
+the top.
 
 The placer keeps the sample capture registers near the west pins rather than
 at (550, 150) um. The ECO revision's sample nets are therefore 1.5 to 1.8 mm
 long. A buffer at each south pin drives that wire, so the top sees one buffer
-input, and the nets still meet the 3.9 ns budget with 1.20 ns to spare.
+input, and the nets still meet the 3.9 ns budget with 1.09 ns to spare.
 
 ECO provisions
 --------------
@@ -476,6 +485,10 @@ no control output is unknown after reset, insertion delay and skew over every
 ``clk_core`` sink including the SRAM clock pins (at most 3.0 ns and 0.6 ns at
 every corner), idle against full-load standard-cell power from the routed
 netlist (at most 15%), utilization, and the floorplan and scan targets. The
+command's own power check measures full-load standard-cell power on the
+workload in mode ``func`` at the typical corner, and the specification's goal
+``cell_power_mw`` holds it to 62.2 mW at most, a tenth under release 1.1's
+69.16 mW, in both revisions. The
 block is one flat level, so there is no flat-timing script across a
 hierarchy.
 
