@@ -10,9 +10,9 @@ order, and tightens the sample input and stream output budgets. Every other
 pin, the power grid and the clock tree are the same in both. The top uses the
 revision that matches its own floorplan revision.
 
-Both revisions are signed off at release 1.1: their whole sign-off runs,
+Both revisions are signed off at release 1.2: their whole sign-off runs,
 made one after the other by ``make signoff`` from a clean checkout, ended in
-SIGNOFF PASS (Releases, Release 1.1). The sign-off command
+SIGNOFF PASS (Releases, Release 1.2). The sign-off command
 holds each revision to its own port budgets: the ECO revision's 3.9 ns sample
 inputs and 4.0 ns stream outputs stand in a limits file of the revision,
 which its configuration includes ahead of the block's limits (Port budgets).
@@ -20,7 +20,7 @@ which its configuration includes ahead of the block's limits (Port budgets).
 Outline and layers
 ------------------
 
-The outline is a rectangle of 2537.92 x 1706.98 um with its origin at the
+The outline is a rectangle of 2529.28 x 1699.42 um with its origin at the
 lower left corner (abstract LEF, ``SIZE``). The abstract has no ``SYMMETRY``
 statement, so the block is placed in orientation N, and the pin edges below
 hold for that orientation.
@@ -60,27 +60,27 @@ edges (plan, Floorplan):
      - Base revision
      - ECO revision
    * - ``sample_data[0]`` to ``[15]``, ``sample_valid``
-     - west, Metal3, y = 274.68 to 341.88 um, 4.20 um pitch
-     - south, Metal2, x = 1176.96 to 1361.28 um, 11.52 um pitch
+     - west, Metal3, y = 308.28 to 375.48 um, 4.20 um pitch
+     - south, Metal2, x = 1172.64 to 1356.96 um, 11.52 um pitch
    * - ``rst_core_n``, ``clk_core``
-     - south, Metal2, x = 1164.00 and 1167.84 um
+     - south, Metal2, x = 1159.68 and 1163.52 um
      - same
    * - ``meas_data[0]`` to ``[63]``, ``meas_valid``, ``meas_last``,
        ``meas_ready``
-     - east, Metal3, y = 26.88 to 304.08 um, 4.20 um pitch
+     - east, Metal3, y = 192.78 to 469.98 um, 4.20 um pitch
      - same
    * - ``hrdata[0]`` to ``[31]``, ``hreadyout``, ``hresp``, ``hclk``,
        ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
        ``haddr[0]`` to ``[15]``, ``hwdata[0]`` to ``[31]``
-     - east, Metal3, y = 494.34 to 876.54 um, 4.20 um pitch, ``hclk`` at
-       637.14 um
+     - east, Metal3, y = 486.78 to 868.98 um, 4.20 um pitch, ``hclk`` at
+       629.58 um
      - same
    * - ``tic``, ``irq``
-     - east, Metal3, y = 893.34 and 897.54 um
+     - east, Metal3, y = 885.78 and 889.98 um
      - same
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
        ``scan_out[0]`` to ``[7]``
-     - north, Metal2, x = 526.56 to 600.00 um, 4.32 um pitch
+     - north, Metal2, x = 517.92 to 591.36 um, 4.32 um pitch
      - same
 
 The block reads nothing from ``htrans[0]``, because NONSEQ and SEQ transfers
@@ -128,18 +128,19 @@ The block's share, at the full-load workload, fed along every TopMetal1 strap:
      - Drop in the block
      - Left to the top
    * - ``VDD``
-     - 0.03% (0.39 mV)
-     - 2.97%
+     - 0.05% (0.61 mV)
+     - 2.95%
    * - ``VSS``
-     - 0.04% (0.45 mV)
+     - 0.04% (0.48 mV)
      - 2.96%
 
 The drops come from the sign-off command's ir check in the whole run of the
-base layout of release 1.1 (Releases, Release 1.1), at 84.27 mW in all, of
-which 69.16 mW in the standard cells and 15.11 mW in the memories (typical
+base layout of release 1.2 (Releases, Release 1.2), at 73.61 mW in all, of
+which 58.50 mW in the standard cells and 15.11 mW in the memories (typical
 corner, workload run). The ECO revision passed the same check with the same
-grid, at the same drops (0.39 and 0.45 mV) and 84.37 mW in all. Release 1.0.1 had 0.52 mV on ``VDD`` and 0.29 mV on
-``VSS`` at 68.79 mW of standard-cell power. The figure holds each strap at the supply
+grid, at the same drops (0.61 and 0.48 mV) and 73.70 mW in all. Release 1.1
+had 0.39 mV on ``VDD`` and 0.45 mV on ``VSS`` at 69.16 mW of standard-cell
+power; the drop is highest near (1541, 1130) um in both rails. The figure holds each strap at the supply
 along its whole length, so the drop along a strap between the top's TopMetal2
 crossings counts in the top's share. The plan estimates under 2 mA in a strap
 and about 1.5 mV along its whole length at 100 mW (plan, Floorplan).
@@ -170,39 +171,39 @@ figures are given for each corner:
      - Skew
      - Reference register arrival
    * - ``slow_1p08V_125C``
-     - 2.118 to 2.606 ns
-     - 0.488 ns
-     - 2.464 ns
+     - 1.852 to 2.273 ns
+     - 0.421 ns
+     - 2.040 ns
    * - ``typ_1p20V_25C``
-     - 1.348 to 1.667 ns
-     - 0.319 ns
-     - 1.545 ns
+     - 1.180 to 1.440 ns
+     - 0.260 ns
+     - 1.273 ns
    * - ``fast_1p32V_m40C``
-     - 0.907 to 1.126 ns
-     - 0.220 ns
-     - 1.005 ns
+     - 0.793 to 0.969 ns
+     - 0.176 ns
+     - 0.830 ns
 
 Insertion delay and skew are from the project's clock tree check
 (``make check-clock-tree``) on the routed base with the sign-off command's
 parasitics, against the limits of 3.0 ns and 0.6 ns. The earliest sink at
-every corner is the clock pin of ``u_history.h[1].s[0]``. The latest is that
-of ``u_history.h[0].s[2]`` at the slow corner and a channel register at the
-others. The reference register is the one that the SDC picks
+every corner is a channel register. The latest is a register of the register
+file's bridge (``u_regs.bridge_rdata[25]``) at the slow corner and the clock
+pin of ``u_history.h[0].s[0]`` at the others. The reference register is the one that the SDC picks
 (``at_mean_arrival clk_core``) as the mean clock arrival, from which the port
 budgets count. ``scripts/clock_arrival.tcl`` gives its arrival with the
 views' parasitics of each corner. The port skew of the registers on port
-paths is 0.132 ns at the slow corner (figure ``port_skew_ns`` of the sign-off
+paths is 0.213 ns at the slow corner (figure ``port_skew_ns`` of the sign-off
 clocks check). The ECO changed no clock net or clock cell, so the figures
 hold for both revisions.
 
 The Liberty models carry the clock tree inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``
-(1.876 and 2.504 ns at the slow corner for a 0.1 ns clock transition, read by
+(1.496 and 2.124 ns at the slow corner for a 0.1 ns clock transition, read by
 ``scripts/liberty_ports.py``), and every setup, hold and clock-to-output arc
 counts from the ``clk_core`` pin. A top that launches the samples from
 registers clocked at the block's reference arrival meets the budgets below as
 they are written. ``hclk`` budgets count from the reference arrival at the
-``hclk`` registers in the same way (0.687 ns at the slow corner).
+``hclk`` registers in the same way (0.701 ns at the slow corner).
 
 Port budgets
 ------------
@@ -226,12 +227,12 @@ report of the revision layout).
      - Slack
    * - ``sample_data``, ``sample_valid`` in
      - 3.0 ns
-     - setup -0.687 ns (``sample_data[12]``)
-     - +2.582 ns
+     - setup +0.100 ns (``sample_data[8]``)
+     - +2.364 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 3.4 ns
-     - clock-to-output 4.309 ns (``meas_valid``)
-     - +1.640 ns
+     - clock-to-output 3.644 ns (``meas_data[38]``)
+     - +1.735 ns
 
 .. list-table:: ECO revision, slow corner
    :header-rows: 1
@@ -242,18 +243,18 @@ report of the revision layout).
      - Slack
    * - ``sample_data``, ``sample_valid`` in
      - 3.9 ns
-     - setup -0.142 ns (``sample_data[12]``)
-     - +1.20 ns
+     - setup +0.506 ns (``sample_data[8]``)
+     - +1.09 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 4.0 ns
-     - clock-to-output 4.309 ns (``meas_valid``)
-     - +1.04 ns
+     - clock-to-output 3.644 ns (``meas_data[38]``)
+     - +1.13 ns
 
-The setup figures are negative because the capture registers are clocked
-about 2 ns after the ``clk_core`` pin, and the clock-to-output figures hold
-that insertion delay too. The ECO revision's sample setup figure is 0.55 ns
-later than the base's because of the pin buffer and the 1.5 to 1.8 mm wire
-behind it.
+The setup figures are small, and for most sample pins negative, because the
+capture registers are clocked about 2 ns after the ``clk_core`` pin, and the
+clock-to-output figures hold that insertion delay too. The ECO revision's
+sample setup figure is 0.41 ns later than the base's because of the pin
+buffer and the 1.5 to 1.8 mm wire behind it.
 
 Each ECO sample pin is the input of one ``sg13g2_buf_4`` placed at the pin,
 which drives the long wire to the capture registers near the west edge. The
@@ -265,9 +266,9 @@ pins present these capacitances, read from the func slow models:
    * - Revision
      - ``sample_data``, ``sample_valid``
    * - Base (west edge)
-     - 7.2 to 23.4 fF
+     - 6.1 to 35.1 fF
    * - ECO (south edge, pin buffers)
-     - 6.3 to 7.3 fF
+     - 6.3 to 6.8 fF
    * - ECO of release 1.0.1, without pin buffers
      - 170 to 276 fF
 
@@ -278,9 +279,9 @@ in the block's share. The other ports keep their budgets in both revisions:
 ``hclk``.
 
 For hold at the top, the fast models require the samples to stay stable for
-at most 0.613 ns (base) or 0.470 ns (ECO) after the ``clk_core`` edge at the
-block pin, and the stream outputs change no earlier than 1.239 ns after it
-(``meas_data[1]``), at the same transitions and load.
+at most 0.329 ns (base) or 0.156 ns (ECO) after the ``clk_core`` edge at the
+block pin, and the stream outputs change no earlier than 1.097 ns after it
+(``meas_data[29]``), at the same transitions and load.
 
 Resets
 ------

@@ -498,4 +498,5 @@ RTL freeze
 The RTL is frozen at commit fb073d5. The testbench then met the sign-off
 command's coverage bars (90% of lines and of branches) and its mutant bars.
 From that commit on, an RTL change needs a reason from a report, a review or
-a failing test.
+a failing test. Release 1.2 met its power goal with synthesis and layout
+settings alone and changed no RTL file, so the freeze stands at fb073d5.

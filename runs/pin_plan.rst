@@ -36,6 +36,10 @@ anchor:
    floorplan: ahb pins from y 494.34 to 876.54 um, anchor 701.57 um
    floorplan: event pins from y 893.34 to 897.54 um, anchor 728.10 um
 
+(Release 1.2 found that the stream's anchor came from its port registers
+drawn to the core's south end by the unplaced pins, and cuts the ports from
+their nets for the probe: ``runs/power.rst``, Stream pins.)
+
 The test group stands from x = 526.56 to 600.00 um on the north edge. The
 sample pins keep their region and bit order on the west edge, and the pin
 placer now puts them at y = 274.68 to 341.88 um, 121.8 um south of release

@@ -242,8 +242,8 @@ stage; its change is against 60.97 mW. Sign-off changes are against 69.16 mW.
      - Sign-off (mW)
      - Kept or dropped
    * - e1
-     - every synthesis gate a leaf of the tree
-       (``set_cts_config -leaf_gates``), driving its registers itself
+     - every synthesis gate a leaf of the tree (the tree builder's own
+       setting, ``tools/README.rst``), driving its registers itself
      - 53.49 (-7.48)
      - not routed
      - dropped: the gates drove their registers with edges of up to 1.16 ns
@@ -299,15 +299,15 @@ stage; its change is against 60.97 mW. Sign-off changes are against 69.16 mW.
      - 62.88 (-6.28)
      - kept, for the stream pins; 0.73 mW under e5
    * - m2
-     - m1 with synthesis sizing its gates for leaves (``-max_bits 32``):
+     - m1 with synthesis sizing its gates for leaves (``tools/synth.tcl``):
        1,335 gates of up to eight registers in place of 1,790 of up to
        six, 434 fewer logic cells
      - 50.66 (-10.31)
      - 58.50 (-10.66)
      - kept: this is the layout of the working tree
    * - m3
-     - m2 with placement pricing power (``set_opt_config -area_per_power
-       1``, which has placement line registers up for their clock)
+     - m2 with placement pricing power (a setting of the layout tool's own,
+       which also lines registers up for their clock)
      - not estimated
      - 60.02 (-9.14)
      - dropped: 1.5 mW over m2, and 0.162 ns of setup slack at global

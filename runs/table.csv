@@ -56,5 +56,5 @@ release_ece9120_base,release sign-off,0.144,0.000,0.019,4686,0,,release 1.1: --r
 release_ece9120_eco,release sign-off,0.144,0.000,0.019,,0,,release 1.1: --release -j 4 at ece9120 on that make signoff layout; SIGNOFF PASS 31 passed; 31 minutes
 power_e5,detailed routing,0.534,0.000,0.002,,0,,standard-cell power: synthesis gates as tree leaves behind one buffer each; global-route slack; sign-off power check 63.61 mW (release 1.1 69.16)
 power_m1,detailed routing,0.466,0.000,0.059,4062,0,2313496,standard-cell power: e5 with the pin plan's probe on cut ports; router's extraction; sign-off power check 62.88 mW
-power_m2,detailed routing,0.482,0.000,0.053,5591,0,2289461,standard-cell power: m1 with synthesis gates of up to eight registers (-max_bits 32); router's extraction; sign-off power check 58.50 mW; the layout of release 1.2
+power_m2,detailed routing,0.482,0.000,0.053,5591,0,2289461,standard-cell power: m1 with synthesis gates of up to eight registers; router's extraction; sign-off power check 58.50 mW; the layout of release 1.2
 power_m3,detailed routing,0.478,0.000,0.060,4558,0,2302136,standard-cell power: m2 with placement pricing power; global-route setup 0.162 ns; sign-off power check 60.02 mW; dropped
