@@ -1,6 +1,82 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 96e1a28: the layouts of the new clock network and the
+stream pins' new anchor (``runs/power.rst``), with the RTL of release 1.1.
+
+Clean-checkout make signoff, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran at its defaults (``THREADS`` 8, ``SIGNOFF_JOBS`` 7) in
+a fresh clone of 96e1a28 with an empty ``build/`` and the specification's
+lock beside it, on this machine of 15 cores and 47.2 GiB, from 10:03:11 to
+11:52:59 UTC on 2026-12-22 (1 hour 50 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Time
+     - Result
+   * - synthesis to GDS of both revisions, with their views
+     - 10:03:11 to 10:07:24
+     - 4 minutes 13 seconds
+     - DEF hashes base ``4c9bb2dc``, ECO ``e2cbc7d7``, those of the working
+       tree's layouts and of the --only runs behind ``runs/signoff.csv``
+   * - base whole run, ``-j 7``
+     - 10:07:24 to 10:52:15
+     - 45 minutes
+     - SIGNOFF PASS pordenone_bb: 30 passed
+   * - ECO whole run, ``-j 7``, with the base layout's checks beside it
+     - 10:52:15 to 11:37:21
+     - 45 minutes
+     - SIGNOFF PASS pordenone_bb_eco: 31 passed; base checks passed
+   * - ECO layout's checks
+     - 11:37:21 to 11:52:57
+     - 16 minutes
+     - passed
+
+The goal ``cell_power_mw`` passed in both runs: 58.502 mW (base) and
+58.591 mW (ECO), at most 62.2. The DRC check is the longest path of each run:
+2,681 s (base) and 2,697 s (ECO).
+
+.. code-block:: text
+
+   samples: 1262, every 5 s, over 105.6 min
+   machine memory: 47.2 GiB
+   peak of pordenone_bb: 24.4 GiB at minute 10
+   peak of pordenone_bb_eco: 26.9 GiB at minute 57
+   peak of the runs together: 26.9 GiB at minute 57
+   peak of the whole process tree: 27.2 GiB at minute 57
+   peak in use on the machine: 27.0 GiB at minute 57
+
+Release runs, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release runs (``signoff run <configuration> --release -j 4 --out`` a
+folder of their own) read the same clone and its layouts after the
+``make signoff``, side by side, from 15:26:55 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Commit
+     - UTC
+     - Verdict
+   * - base
+     - 96e1a28
+     - 15:26:55 to 15:57:43 (31 minutes)
+     - SIGNOFF PASS pordenone_bb: 30 passed
+   * - ECO
+     - 96e1a28
+     - 15:26:55 to 15:57:54 (31 minutes)
+     - SIGNOFF PASS pordenone_bb_eco: 31 passed
+
 Release 1.1
 -----------
 

@@ -1,6 +1,83 @@
 Whole sign-off runs
 ===================
 
+Release 1.2, from a clean checkout
+----------------------------------
+
+``make signoff`` at its defaults ran in a fresh clone of commit 96e1a28 with
+an empty ``build/`` and the specification's lock beside it, on the layouts of
+the new clock network (base DEF ``4c9bb2dc``, ECO DEF ``e2cbc7d7``). Its
+steps, times and memory are in ``runs/release.rst`` (Release 1.2). Both whole
+runs ended in SIGNOFF PASS (base 30 passed, ECO 31 passed); the lock, goals
+(``cell_power_mw`` 58.502 and 58.591 mW, at most 62.2) and record items
+passed.
+
+.. list-table:: Worst slack of each mode and corner, release 1.2 (ns; setup includes output and recovery checks; TNS is 0 everywhere)
+   :header-rows: 1
+
+   * - Revision, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - base, ``func``
+     - +0.334
+     - +2.759
+     - +3.197
+     - +0.235
+     - +0.126
+     - +0.062
+   * - base, ``shift``
+     - +0.191
+     - +3.027
+     - +4.476
+     - +0.236
+     - +0.126
+     - +0.062
+   * - ECO, ``func``
+     - +0.334
+     - +1.919
+     - +2.430
+     - +0.235
+     - +0.126
+     - +0.062
+   * - ECO, ``shift``
+     - +0.190
+     - +3.026
+     - +4.476
+     - +0.236
+     - +0.126
+     - +0.062
+
+The worst setup path in mode ``func`` at the slow corner is the register
+file's read path (``u_regs.access_address[4]`` to
+``u_regs.bridge_rdata[11]``); in mode ``shift`` it is the recovery of
+``rst_core_n`` at ``u_gather.group_q[26]``. The worst hold path in both modes
+is ``u_history.epoch_count[34]`` to ``u_scorer.window_count[34]``. Static IR
+drop is 0.612 mV on ``VDD`` (0.05%) and 0.477 mV on ``VSS`` (0.04%) in both,
+at 73.61 mW (base) and 73.70 mW (ECO). The command's clock figures at the slow
+corner are 1.995 ns (ECO 1.996) of mean latency, 0.421 ns of skew and 0.213 ns
+of port skew.
+
+The project's checks of the same ``make signoff``:
+
+.. code-block:: text
+
+   base: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   base: PASS xprop: 0 cycles with an unknown control output
+   base: PASS clock_tree: insertion 2.273 ns (limit 3.0), skew 0.421 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   base: PASS idle_power: 2.53% of full load (idle 1.479 mW, workload 58.502 mW, limit 15%)
+   base: PASS idle_power: idle 1.2341 mW against full load 50.7066 mW, 2.4% (limit 15%), route with sign-off parasitics
+   base: PASS targets: floorplan: floorplan utilization 52.12%, ...; route: route utilization 55.56%, ...
+   eco: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   eco: PASS xprop: 0 cycles with an unknown control output
+   eco: PASS clock_tree: insertion 2.275 ns (limit 3.0), skew 0.421 ns (limit 0.6), 3 of 3 corners, eco, sign-off parasitics
+   eco: PASS idle_power: 2.75% of full load (idle 1.612 mW, workload 58.591 mW, limit 15%)
+   eco: PASS idle_power: idle 1.3677 mW against full load 50.7955 mW, 2.7% (limit 15%), eco with sign-off parasitics
+   eco: PASS targets: floorplan: floorplan utilization 52.12%, ...; eco: eco utilization 55.57%, ...
+
 Release 1.1, from a clean checkout
 ----------------------------------
 

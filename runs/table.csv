@@ -58,3 +58,7 @@ power_e5,detailed routing,0.534,0.000,0.002,,0,,standard-cell power: synthesis g
 power_m1,detailed routing,0.466,0.000,0.059,4062,0,2313496,standard-cell power: e5 with the pin plan's probe on cut ports; router's extraction; sign-off power check 62.88 mW
 power_m2,detailed routing,0.482,0.000,0.053,5591,0,2289461,standard-cell power: m1 with synthesis gates of up to eight registers; router's extraction; sign-off power check 58.50 mW; the layout of release 1.2
 power_m3,detailed routing,0.478,0.000,0.060,4558,0,2302136,standard-cell power: m2 with placement pricing power; global-route setup 0.162 ns; sign-off power check 60.02 mW; dropped
+signoff_96e1a28_base,whole sign-off,0.334,0.000,0.062,5583,0,,release 1.2: make signoff at its defaults in a clean clone of 96e1a28; SIGNOFF PASS 30 passed; cell_power 58.50 mW; 45 minutes
+signoff_96e1a28_eco,whole sign-off,0.334,0.000,0.062,,0,,release 1.2: same make signoff; SIGNOFF PASS 31 passed; cell_power 58.59 mW; 45 minutes
+release_96e1a28_base,release sign-off,0.334,0.000,0.062,5583,0,,release 1.2: --release -j 4 at 96e1a28 on that make signoff layout; SIGNOFF PASS 30 passed; 31 minutes
+release_96e1a28_eco,release sign-off,0.334,0.000,0.062,,0,,release 1.2: --release -j 4 at 96e1a28 on that make signoff layout; SIGNOFF PASS 31 passed; 31 minutes
