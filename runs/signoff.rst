@@ -32,7 +32,7 @@ passed.
    * - base, ``shift``
      - +0.191
      - +3.027
-     - +4.476
+     - +4.621
      - +0.236
      - +0.126
      - +0.062
@@ -46,7 +46,7 @@ passed.
    * - ECO, ``shift``
      - +0.190
      - +3.026
-     - +4.476
+     - +4.621
      - +0.236
      - +0.126
      - +0.062
