@@ -13,6 +13,12 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/interfaces.tcl $(SDC) $(wil
 export BUILD_DIR := $(BUILD)
 export TOP SDC THREADS RTL_FILES
 
+# the base layout is built for the 150 MHz grade, and sign-off times it at both grades. Only synthesis
+# and the base layout's stages get the period, since the ECO revision and sign-off at 133 MHz take the
+# SDC's own 7.5 ns.
+LAYOUT_PERIOD ?= 6.667
+GRADE := CORE_PERIOD=$(LAYOUT_PERIOD)
+
 .PHONY: synth floorplan global_place place cts route gds picture congestion-picture final views ci ci-flow signoff eqcheck early \
     check-floorplan check-floorplan-fault clean FORCE
 
@@ -35,41 +41,42 @@ define stamp
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES),$(RTL_FILES) $(wildcard rtl/*.svh) $(SDC) tools/synth.tcl)
+	$(call stamp,$(GRADE) $(RTL_FILES),$(RTL_FILES) $(wildcard rtl/*.svh) $(SDC) tools/synth.tcl)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(GRADE) $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@$(COUNT_CELLS) $(BUILD)/synth.log | tee $(BUILD)/synth.cells
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
-	$(call stamp,,$(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+	$(call stamp,$(GRADE),$(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
-	$(RUN_LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	$(GRADE) $(RUN_LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 
 $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl)
+	$(call stamp,$(GRADE),$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
-	$(RUN_LAYOUT) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
+	$(GRADE) $(RUN_LAYOUT) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
-	$(call stamp,,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl flow/checks.tcl)
+	$(call stamp,$(GRADE),$(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl flow/checks.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
-	$(RUN_LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	$(GRADE) $(RUN_LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,,$(BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl)
+	$(call stamp,$(GRADE),$(BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/shift_hold.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
-	$(RUN_LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(GRADE) $(RUN_LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(GRADE) $(RUN_LAYOUT) flow/shift_hold.tcl > $(BUILD)/shift_hold.log 2>&1 || { tail -20 $(BUILD)/shift_hold.log; exit 1; }
 
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,,$(BUILD)/cts.odb $(FLOW_COMMON) flow/route.tcl)
+	$(call stamp,$(GRADE),$(BUILD)/cts.odb $(FLOW_COMMON) flow/route.tcl)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
-	$(RUN_LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	$(GRADE) $(RUN_LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 
 $(BUILD)/gds.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,,$(BUILD)/route.def flow/gds.py)
@@ -98,6 +105,7 @@ eqcheck: $(BUILD)/global_place.odb
 
 early: $(BUILD)/global_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out $(SCRATCH)/early
+	signoff run signoff/$(TOP)_150.toml --early $(BUILD)/global_place.def --out $(SCRATCH)/early_150
 
 check-floorplan: $(BUILD)/global_place.odb
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(RUN_LAYOUT) scripts/check_floorplan.tcl
@@ -127,12 +135,14 @@ ci-flow: global_place eqcheck early check-floorplan check-floorplan-fault
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(TOP)_150.toml --only lock,design,bench --out build/signoff_ci_150
 	$(MAKE) ci-flow
 
-# Both revisions from a clean checkout to GDS, then their whole sign-off runs one after the other, base
-# first, with the base layout's project checks beside the ECO revision's run and the ECO layout's checks
-# after it. The checks read their revision's sign-off parasitics, so each waits for its own run. Two whole
-# runs side by side hold about twice the memory of one (runs/signoff.rst, Memory).
+# Both revisions from a clean checkout to GDS, then the whole sign-off runs one after the other: the base
+# layout at 133 MHz, the ECO revision with the base layout's project checks beside it, and the base layout
+# at 150 MHz with the ECO layout's checks beside it. The checks read their revision's sign-off
+# parasitics, so each waits for its own run. Two whole runs side by side hold about twice the memory of one
+# (runs/signoff.rst, Memory).
 # build/signoff/memory.txt holds the peak resident memory of the runs and of the whole target.
 # RECORD=1 renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 7
@@ -152,19 +162,22 @@ signoff: final eco eco-views build/checks/cells/stdcell_models.v
 	$(call SIGNOFF_RUN,$(TOP)_eco); \
 	date -u +"%F %T ECO run end"; \
 	wait $$checks; \
-	date -u +"%F %T base checks end, ECO checks start"; \
-	$(call SIGNOFF_CHECKS,eco); \
+	date -u +"%F %T base checks end, 150 MHz run and ECO checks start"; \
+	{ $(call SIGNOFF_CHECKS,eco); } & checks=$$!; \
+	$(call SIGNOFF_RUN,$(TOP)_150); \
+	date -u +"%F %T 150 MHz run end"; \
+	wait $$checks; \
 	date -u +"%F %T ECO checks end"
 	@for second in $$(seq 30); do [ -s build/signoff/memory.txt ] && break; sleep 1; done; \
 	cat build/signoff/memory.txt || { echo "build/signoff/memory.txt: the memory sampler wrote nothing"; \
 	    cat build/signoff/memory.log; exit 1; }
-	@for run in $(TOP) $(TOP)_eco; do tail -n 1 build/signoff/$$run.log; done
+	@for run in $(TOP) $(TOP)_eco $(TOP)_150; do tail -n 1 build/signoff/$$run.log; done
 	@grep -h '^\(PASS\|FAIL\) ' build/signoff/checks_base.log | sed 's/^/base: /'
 	@grep -h '^\(PASS\|FAIL\) ' build/signoff/checks_eco.log | sed 's/^/eco: /'
 	@for status in build/signoff/*.status; do [ "$$(cat $$status)" = 0 ] || { echo "$$status: $$(cat $$status)"; exit 1; }; done
 
 clean:
-	rm -rf $(BUILD) $(SCRATCH)/eqcheck $(SCRATCH)/early
+	rm -rf $(BUILD) $(SCRATCH)/eqcheck $(SCRATCH)/early $(SCRATCH)/early_150
 
 include scripts/checks.mk
 include eco/eco.mk

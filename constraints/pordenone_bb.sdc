@@ -11,7 +11,11 @@ if {$timing_mode eq "shift"} {
     set core_period 40.0
     set bus_period 40.0
 } else {
+    # the 150 MHz grade gives its period through CORE_PERIOD, and the layout is built at that grade
     set core_period 7.5
+    if {[info exists ::env(CORE_PERIOD)]} {
+        set core_period $::env(CORE_PERIOD)
+    }
     set bus_period 15.15
 }
 
@@ -40,6 +44,12 @@ if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
+
+# data edges
+# a limit of 0.75 ns, about a ninth of the 150 MHz period, keeps every stage inside the tables' range and
+# its delay within about 0.3 ns of a sharp edge's. It binds the clocks' data paths, so that nets held
+# constant in a mode (ties, scan_en, test_mode) keep the library's limit alone.
+set_max_transition 0.75 -data_path [get_clocks {clk_core hclk}]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

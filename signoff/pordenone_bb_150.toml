@@ -1,0 +1,120 @@
+include = "signoff/pordenone_bb_150.limits.toml"
+design = "design_150.json"
+patience = 4
+
+[files]
+synth = "build/pordenone_bb/synth.v"
+def = "build/pordenone_bb/route.def"
+gds = "build/pordenone_bb/pordenone_bb.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pordenone_bb.sdc"]
+vars = { CORE_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pordenone_bb.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, and the clock gates that synthesis adds get their test enable (scan_en or test_mode) only then"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so the slave reads only htrans[1]"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to hclk"
+
+# hresetn, released synchronously to hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 6.75]
+
+# budgets that the SDC also gives outside the modes of the specification's entries
+[[timing.port]]
+name = ["sample_data*", "sample_valid", "meas_ready", "tic"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["meas_data*", "meas_valid", "meas_last"]
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[vars]
+workload = "workload"
+
+# the idle run gives the standby figure: -D workload=idle
+[power]
+workload = "test=$workload"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the asynchronous core reset is released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_req", "u_regs.bridge_ack"]
+reason = "the bridge's request and acknowledge, each through a sync_2ff"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ahb.bridge_addr"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 7, an hclk register of the bridge's address, drives scan_out[7], which carries data only in shift mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata"]
+reason = "held while the request is high, and taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_rdata", "u_regs.bridge_error"]
+reason = "held while the acknowledge is high, and taken only after the synchronized acknowledge rises"
+
+[[retimed]]
+registers = ["u_loop.sign_q", "u_loop.swap_q"]
+reason = "unpacked register arrays whose ranges do not start at 0, which synthesis names by other indexes; the project's equivalence job proves them bit for bit"
