@@ -64,6 +64,9 @@ set clock_tree_options {}
 # clock edges of up to 0.2 ns at the typical corner, where the tree gives them 0.065 ns.
 set gate_buffer_cell sg13g2_buf_4
 set gate_buffer_master [[ord::get_db] findMaster $gate_buffer_cell]
+set gate_driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_buffer_reach 300.0
+set gate_drivers 0
 set leaf_clock_gates {}
 set gate_buffers {}
 foreach inst [$block getInsts] {
@@ -89,15 +92,37 @@ foreach inst [$block getInsts] {
     }
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $buffer_net
-    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    set buffer_x [expr {$sum_x / [llength $sinks]}]
+    set buffer_y [expr {$sum_y / [llength $sinks]}]
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     lappend leaf_clock_gates [$inst getName]
     lappend gate_buffers [$buffer getName]
+
+    # a gate that the placer left far from its registers gets a second buffer beside it, since the
+    # gate's own drive gave edges of 1.0 ns over a millimetre, beyond the 0.75 ns limit
+    lassign [$inst getLocation] gate_x gate_y
+    set reach [expr {double(abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)) / $dbu}]
+    if {$reach > $gate_buffer_reach} {
+        set index [llength $gate_buffers]
+        set driver [odb::dbInst_create $block $gate_driver_master clkbuf_gate_$index]
+        set driver_net [odb::dbNet_create $block clknet_gate_$index]
+        $driver_net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $driver_net
+        [$driver findITerm A] connect $gated_net
+        [$driver findITerm X] connect $driver_net
+        $driver setLocation $gate_x $gate_y
+        $driver setPlacementStatus PLACED
+        lappend gate_buffers [$driver getName]
+        incr gate_drivers
+    }
 }
+puts "clock: $gate_drivers gates farther than $gate_buffer_reach um from their registers drive a second buffer"
 global_connect
 detailed_placement
 set_dont_touch [get_cells $gate_buffers]
-puts "clock: [llength $gate_buffers] synthesis clock gates drive one buffer each"
+puts "clock: [llength $leaf_clock_gates] synthesis clock gates drive a buffer each"
 
 # the tree's own buffers no larger than sg13g2_buf_8 but at the root
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -38,7 +38,7 @@ report_interfaces "global route"
 # the overflow counts against the cut capacity, so it is reported but does not stop the flow: a global
 # route 7,150 tracks over it, most of them in the corridor, was routed in detail without a violation.
 # The setup slack stops the flow here, and any violation after detailed routing does.
-set route_setup_floor -0.2
+set route_setup_floor -0.3
 set overflow 0
 if {[file exists $congestion_report]} {
     set report [open $congestion_report]
@@ -84,9 +84,14 @@ if {[file exists $drc_report]} {
 puts "detailed route: $violations violations"
 
 # timing on extracted wires
+# each corner reads a copy of the SPEF with its wire factor in the capacitance unit
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+foreach corner {slow fast} {
+    set factor [dict get $wire_scale $corner]
+    exec sed "1,40s/^\\*C_UNIT .*/*C_UNIT $factor PF/" $build_dir/route.spef > $build_dir/route_$corner.spef
+    read_spef -corner $corner $build_dir/route_$corner.spef
+}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -9,18 +9,21 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # technology LEF has a via rule that the platform's lacks, and a DEF made with it fails to load there.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+# the standard cells' Liberty is the flow platform's too, which sign-off times with. The kit's own copy
+# is a later revision with other delays, and read the worst paths up to 0.15 ns slower.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tech_lef $lef_dir/sg13g2_tech.lef
 set cell_lef $lef_dir/sg13g2_stdcell.lef
 set history_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set filter_macro RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_lefs [list $lef_dir/$history_macro.lef $lef_dir/$filter_macro.lef]
 set slow_libs [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${history_macro}_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${filter_macro}_slow_1p08V_125C.lib]
 # the kit's memories have no -40 C view, so the fast corner takes their -55 C one
 set fast_libs [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_dir/sg13g2_sram/lib/${history_macro}_fast_1p32V_m55C.lib \
     $kit_dir/sg13g2_sram/lib/${filter_macro}_fast_1p32V_m55C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -79,6 +82,12 @@ set tie_high_cell sg13g2_tiehi
 
 # placement
 set place_density 0.60
+
+# wire capacitance as sign-off reads it
+# sign-off scales its extraction by 1.12 at the slow corner and 0.88 at the fast one. This extraction
+# reads 3% more capacitance than sign-off's on the same layout (1,058 against 1,032 pF in all), so its
+# SPEF takes factors 3% lower for each corner.
+set wire_scale {slow 1.087 typ 0.971 fast 0.854}
 
 # timing repair
 set setup_margin 0.05

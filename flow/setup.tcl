@@ -20,6 +20,12 @@ if {[info exists start_stage]} {
 
 read_sdc $sdc_file
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# cut resistances as the kit's technology LEF gives them, which sign-off's extraction takes too. The
+# platform's script sets them ten to ten thousand times lower in the database, and the router's own
+# extraction then read the routed timing that much better than sign-off.
+foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 set_dont_use $dont_use_cells
 set_thread_count $threads
 if {[info exists start_stage]} {

@@ -5,7 +5,10 @@ view_files = $(addprefix $(1)/views/$(TOP),.gds .v .lef .sdc .pins \
 
 .PHONY: views eco-views pin-order-doc
 
-views: $(call view_files,$(BUILD))
+# the base layout's 150 MHz grade: its SDC and func timing views, beside the 133 MHz ones
+grade_files = $(addprefix $(1)/views/$(TOP)_150,.sdc $(foreach corner,$(VIEW_CORNERS),_func_$(corner).lib))
+
+views: $(call view_files,$(BUILD)) $(call grade_files,$(BUILD))
 eco-views: $(call view_files,$(ECO_BUILD))
 
 # hand-off views of one revision
@@ -51,6 +54,19 @@ $(1)/views/$(TOP)_shift_%.lib: $(1)/views/shift_%.stamp $(1)/views/$(TOP)_%.spef
 endef
 
 $(eval $(call revision_views,$(BUILD),route,$(SDC)))
+
+# the grade's SDC carries its period in place of the 133 MHz default
+$(BUILD)/views/$(TOP)_150.sdc: $(SDC)
+	@mkdir -p $(@D)
+	sed 's/^    set core_period 7.5$$/    set core_period 6.667/' $< > $@
+	grep -q '^    set core_period 6.667$$' $@
+
+$(VIEW_CORNERS:%=$(BUILD)/views/func_150_%.stamp): $(BUILD)/route.odb FORCE
+	$(call stamp,$(basename $(@F)),$(BUILD)/route.odb flow/views.tcl flow/settings.tcl $(SDC))
+
+$(BUILD)/views/$(TOP)_150_func_%.lib: $(BUILD)/views/func_150_%.stamp $(BUILD)/views/$(TOP)_%.spef
+	BUILD_DIR=$(BUILD) VIEW_STAGE=route VIEW_SDC=$(SDC) VIEW_MODE=func VIEW_CORNER=$* VIEW_GRADE=150 CORE_PERIOD=6.667 \
+	    $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/views/func_150_$*.log 2>&1 || { tail -20 $(BUILD)/views/func_150_$*.log; exit 1; }
 $(eval $(call revision_views,$(ECO_BUILD),eco,$(ECO_SDC)))
 
 # pin tables of both revisions for the integration notes

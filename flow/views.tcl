@@ -9,7 +9,7 @@ set_thread_count $threads
 # one corner and one mode a session, so that each view gets its own corner's delays and its own mode's
 # case analysis
 set typ_libs [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_dir/sg13g2_sram/lib/${history_macro}_typ_1p20V_25C.lib \
     $kit_dir/sg13g2_sram/lib/${filter_macro}_typ_1p20V_25C.lib]
 set libs [dict get [dict create slow $slow_libs typ $typ_libs fast $fast_libs] $corner]
@@ -32,12 +32,12 @@ if {$mode eq "shift"} {
 }
 
 # parasitics as sign-off takes them
-# one rule file serves every corner, and sign-off scales the wire capacitance by 1.12 at slow and 0.88 at
-# fast. The SPEF carries that factor in its capacitance unit. The func session of a corner extracts and
-# writes the SPEF, and the shift session of that corner reads it.
+# the wire factor of each corner (flow/settings.tcl) goes into the SPEF's capacitance unit. The 133 MHz
+# func session of a corner extracts and writes the SPEF, and its other sessions read that SPEF.
 set spef_file $view_dir/${top}_$corner.spef
-if {$mode eq "func"} {
-    set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? "_$::env(VIEW_GRADE)" : ""}]
+if {$mode eq "func" && $grade eq ""} {
+    set capacitance_unit [dict get $wire_scale $corner]
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $spef_file.unscaled
 
@@ -60,4 +60,4 @@ if {$mode eq "func"} {
 }
 
 read_spef $spef_file
-write_timing_model -library_name ${top}_${mode}_$corner $view_dir/${top}_${mode}_$corner.lib
+write_timing_model -library_name ${top}${grade}_${mode}_$corner $view_dir/${top}${grade}_${mode}_$corner.lib

@@ -6,7 +6,7 @@ set build $::env(CHECK_BUILD)
 
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$corner_name.lib
 foreach macro [list $history_macro $filter_macro] {
     read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$memory_corner.lib
 }

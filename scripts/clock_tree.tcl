@@ -12,7 +12,7 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 # the memories are characterized at -55 C for the fast corner
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib
 foreach macro [list $history_macro $filter_macro] {
     read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$memory_corner.lib
 }
