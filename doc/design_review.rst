@@ -4,7 +4,8 @@ Pordenone-BB design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has a failing case, the fix now in the plan or
 the specification, and the testbench run or flow run that covers it. Findings
-R1 to R8 come from the first review of the plan, C1 to C6 from a second one.
+R1 to R8 come from the first review of the plan, C1 to C6 from a second one,
+L1 to L3 from later changes, and R9 to R13 from the review of the speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ R1 to R8 come from the first review of the plan, C1 to C6 from a second one.
        to 800 nets).
      - serious
      - Both columns open onto a 170 um central corridor. The east column was
-       first flush with the core's east edge; R9 set it back by the
+       first flush with the core's east edge; L1 set it back by the
        corridor's width.
      - global route of the first floorplan, congestion map in ``runs/``
    * - R4
@@ -138,7 +139,7 @@ and changed the plan; each was reviewed in the same way.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - R9
+   * - L1
      - The global route of the plan's floorplan overflowed by about 100,000
        tracks. Nine separate memory ports put 1,152 data nets through the
        mouths of the facing-pair channels and the corridor, and the east
@@ -153,17 +154,82 @@ and changed the plan; each was reviewed in the same way.
        edge by the corridor's width, so its channels open at both ends, and
        each bank's registers are held in its channel.
      - global route and routed runs in ``runs/``; floorplan check
-   * - R10
+   * - L2
      - A dump left pending when a channel was disabled showed for one cycle
        when the channel was started again, and the loop engine wrote the old
        satellite's rates into the new one.
      - serious
      - The channel hides its pending flag in the start cycle.
      - testbench run ``channels``
-   * - R11
+   * - L3
      - With shared bank ports a tic write takes up to six cycles, so a second
        tic inside that window would write no row.
      - minor
      - Tic rising edges must be at least 10 ``clk_core`` cycles apart (the
        receiver's tics are 1 ms apart).
      - testbench run ``history``
+
+Speed grade
+-----------
+
+The speed grade section of the plan (a 150 MHz level, ``pordenone_bb_150``,
+on the base layout) and the grade's limits were reviewed against the
+requirements for budgets. The fixes are in the plan and in the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R9
+     - The worst path at 150 MHz is the register file's read,
+       ``u_regs.access_address`` to ``u_regs.bridge_rdata`` (+0.334 ns at
+       7.5 ns, -0.499 ns at 6.667 ns). A pipeline stage there moves the
+       acknowledge to the fifth ``clk_core`` edge, and reads at distance three
+       or more take 7 ``hclk`` cycles in place of 6 at both grades.
+     - serious
+     - The AHB access times join the latencies that hold at both grades, and
+       the register file's read closes in its one cycle. The layout closes it
+       without a stage (``runs/speed_grade.rst``).
+     - testbench access-time check at 7.5 ns and at 6.667 ns; slack of that
+       path in ``runs/speed_grade.rst``
+   * - R10
+     - A 6.667 ns bound on every ``set_max_delay`` fails the test-mode reset:
+       in ``shift`` the ``rst_core_n`` tree is bounded by its
+       ``set_max_delay`` alone, +0.191 ns at 7.5 ns (recovery at
+       ``u_gather.group_q[26]``), so -0.642 ns at 6.667 ns.
+     - serious
+     - The grade's limits keep ``max_delay_ns`` at 7.5. The qualified
+       crossings take their data two core periods (13.3 ns) after the
+       request, so 7.5 ns stays safe.
+     - sign-off sdc and slack checks of ``pordenone_bb_150`` in both modes
+   * - R11
+     - At 150 MHz a candidate lasts 5,120 ns, or 337 ``hclk`` cycles in place
+       of 380, so software that answers the interrupt within the 133 MHz
+       budget can make the scorer wait. The plan also counted 30 transfers of
+       at most 8 cycles, where the specification has 32 of at most 9.
+     - serious
+     - The specification states the budget for each grade (380 and 337
+       ``hclk`` cycles) and the 32 transfers behind it. The grade's design
+       file gives ``clk_core`` 6.667 ns, so the bench checks 337.
+     - bench of ``pordenone_bb_150`` at 6.667 ns
+   * - R12
+     - Power scales with the clock, so a layout at 62.2 mW at 133 MHz reads at
+       most about 70 mW at 150 MHz. The budget that binds the closure is the
+       headroom under 62.2 mW at 133 MHz (3.70 mW at release 1.2).
+     - minor
+     - The plan states that headroom as the binding budget. The grade keeps
+       its own goal of 70.0 mW, taken from its own bench at 6.667 ns.
+     - power check of both levels on the same layout
+   * - R13
+     - At 6.667 ns the ECO revision's sample input leaves 2.57 ns inside the
+       block and the stream outputs 2.47 ns, close to the spread between the
+       router's and sign-off's extraction.
+     - minor
+     - None: the grade covers the base revision only, and the ECO revision's
+       slack at 6.667 ns is recorded.
+     - ECO revision's slack at 6.667 ns in ``runs/speed_grade.rst``

@@ -411,16 +411,17 @@ Access time
    most is one cycle less.
 
 Bus time per candidate
-   A candidate takes 768 ``clk_core`` cycles (5,760 ns), which is 380 whole
-   ``hclk`` cycles, so software that keeps candidates back to back has 380
-   ``hclk`` cycles of bus time per candidate. For each candidate it writes
+   A candidate takes 768 ``clk_core`` cycles, which is 5,760 ns or 380 whole
+   ``hclk`` cycles at 133 MHz, and 5,120 ns or 337 whole ``hclk`` cycles at
+   the 150 MHz grade. Software that keeps candidates back to back has that
+   much bus time per candidate. For each candidate it writes
    ``SCORER_CONTROL.START`` and the 18 ``PREDICTED`` words, reads the 12
    ``SCORE`` words and clears ``IRQ_STATUS.CANDIDATE_DONE``, which is 32
    transfers. By the table above, a transfer whose address phase comes at a
    distance of at most 2 ends 7 to 9 ``hclk`` cycles after the previous
    one.
    The 32 transfers therefore take at most 288 ``hclk`` cycles, which leaves
-   92 for the software's response to ``irq``.
+   92 for the software's response to ``irq`` at 133 MHz and 49 at 150 MHz.
 
 Registers
 ---------

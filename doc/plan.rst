@@ -225,6 +225,45 @@ about 0.45 ns, so the stream outputs have 7.5 - 4.0 - 0.2 (uncertainty)
 have 7.5 - 3.9 - 0.2 = 3.4 ns to reach the capture registers, which allows
 about 600 um of buffered wire from the middle of the south edge.
 
+Speed grade
+-----------
+
+A 150 MHz grade of the block is signed off as its own level,
+``pordenone_bb_150``, on the base layout. Only ``clk_core`` in ``func``
+changes, to 6.667 ns, with the same uncertainties and 5% derates. Port budgets
+stay in nanoseconds, ``hclk`` stays at 66 MHz and scan shift at 25 MHz. The
+crossings and the test-mode reset keep their 7.5 ns bound, which lies within
+the two core periods (13.3 ns) that the qualified crossings allow. One SDC
+serves both grades: ``CORE_PERIOD`` gives it the grade's period, and the
+level's design file runs its bench, workload and power at 6.667 ns.
+
+The base layout is built for 150 MHz and signed off at both grades. The ECO
+revision is built on it and signed off at 133 MHz only, and its slack at
+6.667 ns is recorded. Every latency that the specification states holds at
+both grades, so the register file's read still closes in its one core cycle
+and reads at distance three or more still take 6 ``hclk`` cycles. At 150 MHz
+the sample inputs leave 6.667 - 3.0 - 0.2 = 3.47 ns inside the block and the
+stream outputs 6.667 - 3.4 - 0.2 - 0.45 = 2.62 ns for wire and buffers.
+
+Power scales with the clock, so the budget that binds the 150 MHz closure is
+the headroom under 62.2 mW at 133 MHz (3.70 mW at release 1.2), not the
+grade's own 70.0 mW.
+
+Data nets are held to a transition of 0.75 ns, about a ninth of the 150 MHz
+period. At the slow corner a cell's delay grows by about 0.4 ns for each
+nanosecond of input edge, so an edge at that limit costs a stage at most
+about 0.3 ns against a sharp one, and every stage stays inside the
+libraries' tables. The limit stands in the SDC for the data paths of both
+clocks, so that nets held constant in a mode (ties, ``scan_en``,
+``test_mode``) keep the library's limit.
+
+The router's extraction reads the same layout with 3% more wire capacitance
+than sign-off's (1,058 against 1,032 pF in all), so the layout scales its
+own SPEF by 1.087 at the slow corner, 0.971 at the typical and 0.854 at the
+fast one, where sign-off scales its extraction by 1.12, 1 and 0.88. With the
+sign-off command's Liberty and via resistances, the router then reads the
+worst ends within 0.08 ns of sign-off (``runs/speed_grade.rst``).
+
 Memories
 --------
 
@@ -499,4 +538,5 @@ The RTL is frozen at commit fb073d5. The testbench then met the sign-off
 command's coverage bars (90% of lines and of branches) and its mutant bars.
 From that commit on, an RTL change needs a reason from a report, a review or
 a failing test. Release 1.2 met its power goal with synthesis and layout
-settings alone and changed no RTL file, so the freeze stands at fb073d5.
+settings alone and changed no RTL file. Release 1.3 closes the 150 MHz grade
+with layout and constraint changes alone, so the freeze stands at fb073d5.

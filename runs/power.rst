@@ -16,7 +16,9 @@ tree stage (``scripts/cell_power.tcl``, estimated parasitics) on the activity
 of the project's own netlist simulation of the bench's ``workload`` run (the
 simulated idle check's workload run) on release 1.1's clock tree netlist; the
 estimate reads release 1.1's clock tree stage at 60.97 mW. The two workloads
-differ (the estimate's has less register activity), so only differences
+differ (the estimate's simulation starts from random memory contents, and
+the layout tool charges the registers' internal power about 1.5 times less,
+see Full-load power below), so only differences
 between estimates are compared with differences between sign-off figures.
 
 Breakdown of release 1.1
@@ -493,3 +495,271 @@ registers' mean height.
    * - ``tic`` and ``irq`` (anchor)
      - 893.34 to 897.54 um (728.10)
      - 885.78 to 889.98 um (815.35)
+
+
+Full-load power, own simulation against the power check
+-------------------------------------------------------
+
+On the base layout of release 1.2 the project's own netlist simulation gives
+50.71 mW of standard-cell power on the workload, and the sign-off command's
+power check gives 58.50 mW. Both were reproduced on the same layout to four
+digits. The difference has two causes that pull in opposite directions. The
+layout tool's power report, which the simulated check uses, charges the
+registers' internal power once per pin transition, where OpenROAD's timer,
+which the command's power check runs, charges about 1.5 to 2 times as much
+(+9.90 mW). The simulated check also starts its simulation from random
+memory contents, where the command starts from zeros, and the history read
+data then toggles more than a hundred times as often (-2.11 mW). Corner,
+Liberty revision, parasitics, annotation, clock nets and macros account for
+less than 0.02 mW.
+
+What was run
+~~~~~~~~~~~~
+
+Commit 96e1a28 was cloned and built on 2026-12-22 between 17:13 and 18:05
+UTC, in a clone of its own. The routed DEF has the SHA-256 prefix 4c9bb2dc, the same base layout as
+the release. Four cores were used throughout.
+
+.. code-block:: text
+
+   make THREADS=4 final
+   signoff run signoff/pordenone_bb.toml -D workload=workload --only power -j 4 --out ../so_power_workload
+   signoff run signoff/pordenone_bb.toml -D workload=idle --only power -j 4 --out ../so_power_idle
+   scripts/power_ratio.py ../so_power_idle/power/instances.tsv ../so_power_workload/power/instances.tsv 15 ../idle_power_signoff.txt
+   make check-idle-power-simulated CHECK_JOBS=4 CHECK_PARASITICS=$PWD/../so_power_workload/parasitics
+
+The two ``signoff run`` calls are the ones that ``make check-idle-power``
+makes, with their own output folders and four cores. No whole sign-off run
+was made, so the simulated check was pointed at the parasitics of the
+workload's power run, which come from the same layout. Both checks gave the
+release's figures:
+
+.. code-block:: text
+
+   PASS idle_power: 2.53% of full load (idle 1.479 mW, workload 58.502 mW, limit 15%)
+   PASS idle_power: idle 1.2341 mW against full load 50.7066 mW, 2.4% (limit 15%), route with sign-off parasitics
+
+The cause was then isolated by changing one input at a time. A study script
+repeats the simulated check's power settings in the layout tool and writes
+the power of each instance. A copy of it reads the routed DEF in OpenROAD.
+The project's compiled netlist model was rerun with the memories and other
+uninitialised state at zero (``+verilator+rand+reset+0``) in place of the
+check's random start (``+verilator+rand+reset+2``). The study scripts were not kept in the
+project, and nothing in the project was changed for the study.
+
+Comparison
+~~~~~~~~~~
+
+Standard-cell power on the workload (mW), from the per-instance tables.
+Every run reads the same routed layout and the same typical-corner SPEF
+from the power check. "Random" and "zero" name the start state of the
+project's simulation of ``+test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Simulated check (layout tool, random)
+     - Layout tool, zero
+     - OpenROAD, random
+     - OpenROAD, zero
+     - Power check
+   * - channel registers (7,264)
+     - 15.412
+     - 15.412
+     - 22.246
+     - 22.246
+     - 22.246
+   * - history registers (687)
+     - 2.730
+     - 1.281
+     - 3.453
+     - 2.270
+     - 2.270
+   * - other registers (4,553)
+     - 3.752
+     - 3.735
+     - 5.673
+     - 5.659
+     - 5.670
+   * - clock gates (1,348)
+     - 3.715
+     - 3.715
+     - 3.768
+     - 3.768
+     - 3.768
+   * - buffers, inverters and delay cells (20,931)
+     - 18.005
+     - 17.673
+     - 18.004
+     - 17.675
+     - 17.673
+   * - other logic
+     - 7.092
+     - 6.777
+     - 7.151
+     - 6.875
+     - 6.875
+   * - internal
+     - 31.538
+     - 30.808
+     - 41.130
+     - 40.709
+     - 40.716
+   * - of it, registers
+     - 18.339
+     - 17.759
+     - 27.818
+     - 27.506
+     - 27.513
+   * - switching
+     - 19.151
+     - 17.768
+     - 19.148
+     - 17.767
+     - 17.769
+   * - leakage
+     - 0.018
+     - 0.018
+     - 0.018
+     - 0.018
+     - 0.018
+   * - standard cells
+     - 50.707
+     - 48.593
+     - 60.295
+     - 58.493
+     - 58.502
+
+The OpenROAD runs read the flow platform's Liberty and no SDC, as the power
+check does, but without its port loads and drivers. With zero start they
+match the power check within 0.01 mW in every class and every unit. The
+power reports' groups show the same split. The clock group is 18.28 mW in
+the simulated check and 18.33 mW in the power check, the sequential group
+21.89 and 30.19 mW, and the combinational group 10.53 and 9.98 mW. On the
+idle run the clock group is 0.915 mW in both, and the whole difference of
+0.245 mW lies in the registers (0.250 against 0.496 mW).
+
+One input changed at a time, standard cells on the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from the simulated check
+     - Standard cells
+     - Change
+   * - none (layout tool, kit Liberty 0.1.4, project SDC, random start)
+     - 50.707
+     -
+   * - flow platform's Liberty (0.1.3), which the power check reads
+     - 50.717
+     - +0.011
+   * - no SDC
+     - 50.706
+     - -0.001
+   * - zero start
+     - 48.593
+     - -2.114
+   * - zero start, and OpenROAD in place of the layout tool
+     - 58.493
+     - +7.786
+   * - power check
+     - 58.502
+     - +7.795
+
+Causes
+~~~~~~
+
+**Register internal power.** With the same activity, Liberty, layout and
+parasitics, OpenROAD gives 9.90 mW more than the layout tool (zero start,
+58.493 against 48.593 mW). Of this, 9.75 mW is the registers' internal
+power, 0.10 mW the internal power of other logic with state-dependent
+tables (XOR and XNOR cells among them) and 0.05 mW the clock gates.
+Buffers, inverters and all switching power agree within 0.003 mW. The
+register cell, ``sg13g2_sdfrbpq_1``, has power groups bound to a
+condition (``when``) on its ``CLK``, ``D``, ``SCD``, ``SCE`` and ``Q`` pins,
+and one group without a condition on each. A single register with only
+``D`` toggling (10 million transitions per second, ``RESET_B`` high, ``SCE``
+and ``CLK`` low, so that the condition of ``D``'s first group holds) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Layout tool (uW)
+     - OpenROAD's timer (uW)
+   * - ``D`` toggling
+     - 0.2049
+     - 0.4099
+   * - ``CLK`` toggling at 133 MHz
+     - 2.889
+     - 5.826
+   * - ``CLK``, ``D``, ``SCD`` and ``Q`` toggling
+     - 3.446
+     - 5.053
+
+The ``D`` case is one group's table (mean energy 0.0204 pJ per transition)
+in the layout tool and exactly twice that in OpenROAD, which adds the
+unconditioned group to the conditioned one whose condition holds. The two
+groups of ``D`` carry identical tables in the kit's Liberty. The factor
+falls below two where a register's data differs from its output, since no
+condition then holds. The channel registers' internal power reads 1.51
+times as much in OpenROAD, and that of the idle run's registers 1.99 times.
+
+**Start state.** Every register is a reset flip-flop, so the memory
+arrays are the state that reset does not set. The simulated check starts
+from random values, and the history read data registers
+(``u_history.dout``, 320 bits) then toggle 2,354,518 times in the workload
+against 20,312 from a zero start, which is also the power check's count.
+This costs 1.45 mW in the history registers and 0.65 mW in the buffers and
+logic that they drive, 2.11 mW in all in the layout tool and 1.80 mW in
+OpenROAD. The other register groups differ by at most 0.02 mW, and the
+idle run does not change (1.2341 and 1.2340 mW). With the zero start,
+79,584 of the 260,754 pins differ in their transition count from the power
+check's annotation, 58,993 of them by one transition. The net effect is
+0.01 mW.
+
+**Not a cause.** Both figures are at the typical corner (1.20 V, 25 C) and
+read the same SPEF, from the power check's extraction. The Liberty
+revision changes the figure by 0.011 mW. Both annotate every pin from
+simulation, clock pins included: the simulated check 260,952 pins with
+none unannotated, the power check 100% of 260,754 pins. No net falls back
+to a default activity. Both runs last 213,968.82 ns with ``clk_core`` at
+7.5 ns, and the register clock pins carry the same transitions in both
+(1.0642e12 per second in sum). The memories are left out of both figures.
+The layout tool puts 0.074 mW of switching on the memories' output nets
+into its macro group, so that amount is in neither figure.
+
+Idle ratios
+~~~~~~~~~~~
+
+``check-idle-power`` divides the power check's idle standard-cell power
+(1.479 mW) by the power check's workload figure (58.502 mW), which is the
+specification's ``cell_power_mw``. This gives 2.53%. The simulated check
+divides the layout tool's idle figure (1.2341 mW) by the layout tool's
+workload figure from the same script (50.707 mW), which gives 2.43%. Each
+ratio must divide by the full-load figure that comes from the same power
+engine, start state and annotation as its idle figure. The engine scales
+both runs alike: from a zero start it raises the idle figure from 1.234 to
+1.481 mW and the workload from 48.59 to 58.49 mW, and the ratio moves only
+from 2.540% to 2.532%. Mixed denominators would be wrong by that factor.
+The layout tool's idle figure over the power check's workload gives 2.11%,
+and the power check's idle figure over the layout tool's workload gives
+2.92%. The start state changes only the workload, and the random start
+lowers the simulated ratio from 2.54% to 2.43%. Both ratios stay far under
+the 15% limit whatever the denominator.
+
+Not examined
+~~~~~~~~~~~~
+
+The ECO revision was not run. It is expected to behave alike, since its
+release figures show the same gap (58.59 against 50.80 mW). Which reading
+of the register's power groups the kit's characterization intended was not
+settled, and no transistor-level figure was made. The power check's port
+loads and drivers were not added to the OpenROAD runs, whose last 0.01 mW
+stands unexplained. It was not traced whether the history memories are read
+at words that the workload never wrote or whose data is discarded, nor
+which start state better represents the device after power-up. In OpenROAD,
+reading the project's SDC before the SPEF raised every cell's switching
+power by about 5% (0.95 mW on the workload). This was not followed up,
+because neither check reads the files in that order in OpenROAD.

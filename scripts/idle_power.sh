@@ -88,5 +88,5 @@ parasitics_kind=$(sed -n 's/^parasitics //p' "$work/workload.power")
 ratio=$(awk -v idle="$idle" -v full="$workload" 'BEGIN { printf "%.1f", 100 * idle / full }')
 figure="idle $idle mW against full load $workload mW, $ratio% (limit $limit_pct%), $stage with $parasitics_kind parasitics"
 [ -z "$failing_runs" ] || verdict FAIL "$figure, but the testbench fails on the netlist in:$failing_runs"
-awk -v ratio="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio <= limit) }' || verdict FAIL "$figure"
+awk -v idle="$idle" -v full="$workload" -v limit="$limit_pct" 'BEGIN { exit !(100 * idle <= limit * full) }' || verdict FAIL "$figure"
 verdict PASS "$figure"
