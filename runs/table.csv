@@ -62,3 +62,9 @@ signoff_96e1a28_base,whole sign-off,0.334,0.000,0.062,5583,0,,release 1.2: make 
 signoff_96e1a28_eco,whole sign-off,0.334,0.000,0.062,,0,,release 1.2: same make signoff; SIGNOFF PASS 31 passed; cell_power 58.59 mW; 45 minutes
 release_96e1a28_base,release sign-off,0.334,0.000,0.062,5583,0,,release 1.2: --release -j 4 at 96e1a28 on that make signoff layout; SIGNOFF PASS 30 passed; 31 minutes
 release_96e1a28_eco,release sign-off,0.334,0.000,0.062,,0,,release 1.2: --release -j 4 at 96e1a28 on that make signoff layout; SIGNOFF PASS 31 passed; 31 minutes
+r12_at_150,sign-off slack,-0.499,-16.43,0.062,5583,0,,release 1.2 base layout (DEF 4c9bb2dc) under pordenone_bb_150 --only slack; 108 setup and 15 recovery ends miss; runs/speed_grade.rst
+grade_g1,routed,-0.217,-1.133,0.035,,0,2289461,built at 6.667 ns with the kit's cut resistances and Liberty; flow final report at 1.12/0.88; not signed off
+grade_g2,global route,0.253,0.000,0.084,,,,sign-off's Liberty; -roughly 0.12 in the routed repair's extraction stopped the run (RCX-0612)
+grade_g3,routed,0.075,0.000,0.016,,0,2330595,wire factors and fill share; sign-off slack passes at 150 MHz; electrical fails 126 constant-net pins under a design-wide 0.75 ns limit; 59.12 mW at 133 MHz
+grade_g4,routed,0.055,0.000,-0.111,,0,2346095,limit on data paths; sign-off: 9 clock gate output pins over 0.75 ns and shift output hold at scan_out[7]; 61.00 mW at 133 MHz
+grade_g5,routed,0.057,0.000,0.077,,0,2349432,second buffer at 41 far clock gates and shift hold repair; DEF 8529f6ac; sign-off slack and electrical pass at 150 and 133 MHz and in the ECO revision (DEF 4569a27e); 61.78 mW at 133 MHz and 69.05 at 150
