@@ -107,9 +107,9 @@ reason = "the bridge's request and acknowledge, each through a sync_2ff"
 
 [[crossing]]
 scheme = "static"
-from = ["u_ahb.bridge_addr"]
+from = ["u_ahb.bridge_wdata"]
 to = ["scan_out"]
-reason = "the last flop of scan chain 7, an hclk register of the bridge's address, drives scan_out[7], which carries data only in shift mode"
+reason = "the last flop of scan chain 7, an hclk register of the bridge's write data, drives scan_out[7], which carries data only in shift mode"
 
 [[crossing]]
 scheme = "qualified"
