@@ -3,16 +3,18 @@ Pordenone-BB integration notes
 
 Pordenone-BB is delivered to the chip as one hard block, ``pordenone_bb``, in
 IHP SG13G2. It runs on ``clk_core`` at 133 MHz and on the AHB clock ``hclk``
-at 66 MHz, and contains ten SRAM macros. There are two layouts of the same
-netlist logic. The base revision has the sample bus on the west edge. The ECO
+at 66 MHz, and contains ten SRAM macros. The base revision also has a
+150 MHz grade on the same layout (150 MHz grade, below). There are two
+layouts of the same netlist logic. The base revision has the sample bus on the west edge. The ECO
 revision moves the sample bus to the middle of the south edge, in the same bit
 order, and tightens the sample input and stream output budgets. Every other
 pin, the power grid and the clock tree are the same in both. The top uses the
 revision that matches its own floorplan revision.
 
-Both revisions are signed off at release 1.2: their whole sign-off runs,
-made one after the other by ``make signoff`` from a clean checkout, ended in
-SIGNOFF PASS (Releases, Release 1.2). The sign-off command
+Both revisions are signed off at release 1.3, and the base layout at 150 MHz
+as ``pordenone_bb_150``: the three whole sign-off runs, made one after the
+other by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS
+(Releases, Release 1.3). The sign-off command
 holds each revision to its own port budgets: the ECO revision's 3.9 ns sample
 inputs and 4.0 ns stream outputs stand in a limits file of the revision,
 which its configuration includes ahead of the block's limits (Port budgets).
@@ -20,7 +22,7 @@ which its configuration includes ahead of the block's limits (Port budgets).
 Outline and layers
 ------------------
 
-The outline is a rectangle of 2529.28 x 1699.42 um with its origin at the
+The outline is a rectangle of 2531.20 x 1699.42 um with its origin at the
 lower left corner (abstract LEF, ``SIZE``). The abstract has no ``SYMMETRY``
 statement, so the block is placed in orientation N, and the pin edges below
 hold for that orientation.
@@ -60,28 +62,34 @@ edges (plan, Floorplan):
      - Base revision
      - ECO revision
    * - ``sample_data[0]`` to ``[15]``, ``sample_valid``
-     - west, Metal3, y = 308.28 to 375.48 um, 4.20 um pitch
-     - south, Metal2, x = 1172.64 to 1356.96 um, 11.52 um pitch
+     - west, Metal3, y = 270.48 to 337.68 um, 4.20 um pitch
+     - south, Metal2, x = 1173.60 to 1357.92 um, 11.52 um pitch
    * - ``rst_core_n``, ``clk_core``
-     - south, Metal2, x = 1159.68 and 1163.52 um
-     - same
-   * - ``meas_data[0]`` to ``[63]``, ``meas_valid``, ``meas_last``,
-       ``meas_ready``
-     - east, Metal3, y = 192.78 to 469.98 um, 4.20 um pitch
+     - south, Metal2, x = 1160.64 and 1164.48 um
      - same
    * - ``hrdata[0]`` to ``[31]``, ``hreadyout``, ``hresp``, ``hclk``,
        ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
        ``haddr[0]`` to ``[15]``, ``hwdata[0]`` to ``[31]``
-     - east, Metal3, y = 486.78 to 868.98 um, 4.20 um pitch, ``hclk`` at
-       629.58 um
+     - east, Metal3, y = 192.78 to 574.98 um, 4.20 um pitch, ``hclk`` at
+       335.58 um
      - same
    * - ``tic``, ``irq``
-     - east, Metal3, y = 885.78 and 889.98 um
+     - east, Metal3, y = 591.78 and 595.98 um
+     - same
+   * - ``meas_data[0]`` to ``[63]``, ``meas_valid``, ``meas_last``,
+       ``meas_ready``
+     - east, Metal3, y = 612.78 to 889.98 um, 4.20 um pitch
      - same
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
        ``scan_out[0]`` to ``[7]``
-     - north, Metal2, x = 517.92 to 591.36 um, 4.32 um pitch
+     - north, Metal2, x = 519.84 to 593.28 um, 4.32 um pitch
      - same
+
+Release 1.3 moved the pins against release 1.2: the AHB group now stands at
+the south end of the east edge, the stream group north of ``tic`` and
+``irq``, and the west, south and north pins by up to 38 um, because the
+netlist synthesized for 150 MHz gave a new probe placement and a core 1.92 um
+wider (plan, Floorplan).
 
 The block reads nothing from ``htrans[0]``, because NONSEQ and SEQ transfers
 are served alike, but it is constrained like the other AHB inputs.
@@ -128,19 +136,20 @@ The block's share, at the full-load workload, fed along every TopMetal1 strap:
      - Drop in the block
      - Left to the top
    * - ``VDD``
-     - 0.05% (0.61 mV)
-     - 2.95%
+     - 0.04% (0.49 mV)
+     - 2.96%
    * - ``VSS``
-     - 0.04% (0.48 mV)
+     - 0.04% (0.43 mV)
      - 2.96%
 
 The drops come from the sign-off command's ir check in the whole run of the
-base layout of release 1.2 (Releases, Release 1.2), at 73.61 mW in all, of
-which 58.50 mW in the standard cells and 15.11 mW in the memories (typical
-corner, workload run). The ECO revision passed the same check with the same
-grid, at the same drops (0.61 and 0.48 mV) and 73.70 mW in all. Release 1.1
-had 0.39 mV on ``VDD`` and 0.45 mV on ``VSS`` at 69.16 mW of standard-cell
-power; the drop is highest near (1541, 1130) um in both rails. The figure holds each strap at the supply
+base layout of release 1.3 at 133 MHz (Releases, Release 1.3), at 76.88 mW in
+all, of which 61.78 mW in the standard cells and 15.11 mW in the memories
+(typical corner, workload run). At 150 MHz the same workload draws 85.85 mW,
+of which 69.05 mW in the standard cells, and the drops scale with it to about
+0.55 and 0.49 mV. Release 1.2 had 0.61 mV on ``VDD`` and 0.48 mV on ``VSS`` at
+58.50 mW of standard-cell
+power. The drop is highest near (595, 1350) um on ``VDD`` and (1095, 363) um on ``VSS``. The figure holds each strap at the supply
 along its whole length, so the drop along a strap between the top's TopMetal2
 crossings counts in the top's share. The plan estimates under 2 mA in a strap
 and about 1.5 mV along its whole length at 100 mW (plan, Floorplan).
@@ -171,39 +180,41 @@ figures are given for each corner:
      - Skew
      - Reference register arrival
    * - ``slow_1p08V_125C``
-     - 1.852 to 2.273 ns
-     - 0.421 ns
-     - 2.040 ns
+     - 2.167 to 2.642 ns
+     - 0.476 ns
+     - 2.337 ns
    * - ``typ_1p20V_25C``
-     - 1.180 to 1.440 ns
-     - 0.260 ns
-     - 1.273 ns
+     - 1.355 to 1.663 ns
+     - 0.307 ns
+     - 1.483 ns
    * - ``fast_1p32V_m40C``
-     - 0.793 to 0.969 ns
-     - 0.176 ns
-     - 0.830 ns
+     - 0.881 to 1.095 ns
+     - 0.214 ns
+     - 0.991 ns
 
 Insertion delay and skew are from the project's clock tree check
 (``make check-clock-tree``) on the routed base with the sign-off command's
-parasitics, against the limits of 3.0 ns and 0.6 ns. The earliest sink at
-every corner is a channel register. The latest is a register of the register
-file's bridge (``u_regs.bridge_rdata[25]``) at the slow corner and the clock
-pin of ``u_history.h[0].s[0]`` at the others. The reference register is the one that the SDC picks
-(``at_mean_arrival clk_core``) as the mean clock arrival, from which the port
-budgets count. ``scripts/clock_arrival.tcl`` gives its arrival with the
-views' parasitics of each corner. The port skew of the registers on port
-paths is 0.213 ns at the slow corner (figure ``port_skew_ns`` of the sign-off
-clocks check). The ECO changed no clock net or clock cell, so the figures
+parasitics, against the limits of 3.0 ns and 0.6 ns. The earliest sink is
+a channel register at the slow corner and a register of the scorer at the
+others, and the latest a channel register (``g_channel[4]``'s
+``code_rate[31]``) at every corner. Insertion grew by 0.37 ns against release
+1.2, since 41 clock gates that stand over 300 um from their registers now
+drive them through two buffers (``runs/speed_grade.rst``). The reference
+register is the one that the SDC picks (``at_mean_arrival clk_core``) as the
+mean clock arrival, from which the port budgets count. Its arrival is the
+sign-off command's figure ``clock_arrival_clk_core_func_CORNER_ns`` in the
+whole run. The port skew of the registers on port paths is 0.169 ns at the
+slow corner (figure ``port_skew_ns`` of the sign-off clocks check). The ECO changed no clock net or clock cell, so the figures
 hold for both revisions.
 
 The Liberty models carry the clock tree inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``
-(1.496 and 2.124 ns at the slow corner for a 0.1 ns clock transition, read by
+(1.982 and 2.604 ns at the slow corner for a 0.1 ns clock transition, read by
 ``scripts/liberty_ports.py``), and every setup, hold and clock-to-output arc
 counts from the ``clk_core`` pin. A top that launches the samples from
 registers clocked at the block's reference arrival meets the budgets below as
 they are written. ``hclk`` budgets count from the reference arrival at the
-``hclk`` registers in the same way (0.701 ns at the slow corner).
+``hclk`` registers in the same way (0.647 ns at the slow corner).
 
 Port budgets
 ------------
@@ -213,10 +224,8 @@ registers. The budgets are the time that the top may use outside the block
 (plan, Port budgets). The Liberty figures are read by
 ``scripts/liberty_ports.py`` from the revision's func models at 0.1 ns clock
 and data transition and 10 fF outside load, worst over the ports and over rise
-and fall. The slack is the worst setup slack at the ports with the revision's
-SDC on the routed layout, as the router's extraction gives it at the slow
-corner (``report_interfaces`` in the route stage, and the ECO script's
-report of the revision layout).
+and fall. The slack is the worst setup slack at the ports in the sign-off
+command's run of the revision at the slow corner.
 
 .. list-table:: Base revision, slow corner
    :header-rows: 1
@@ -224,15 +233,23 @@ report of the revision layout).
    * - Ports
      - Budget
      - Liberty figure
-     - Slack
+     - Slack at 133 MHz
+     - Slack at 150 MHz
    * - ``sample_data``, ``sample_valid`` in
      - 3.0 ns
-     - setup +0.100 ns (``sample_data[8]``)
-     - +2.364 ns
+     - setup -0.724 ns (``sample_valid``)
+     - +2.622 ns
+     - +1.789 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 3.4 ns
-     - clock-to-output 3.644 ns (``meas_data[38]``)
-     - +1.735 ns
+     - clock-to-output 3.621 ns (``meas_valid``)
+     - +2.500 ns
+     - +1.667 ns
+   * - ``meas_ready``, ``tic`` in; ``irq`` out
+     - 3.0 ns
+     - setup -0.155 ns (``meas_ready``); clock-to-output 3.353 ns
+     - +2.027 ns
+     - +1.194 ns
 
 .. list-table:: ECO revision, slow corner
    :header-rows: 1
@@ -240,21 +257,21 @@ report of the revision layout).
    * - Ports
      - Budget
      - Liberty figure
-     - Slack
+     - Slack at 133 MHz
    * - ``sample_data``, ``sample_valid`` in
      - 3.9 ns
-     - setup +0.506 ns (``sample_data[8]``)
-     - +1.09 ns
+     - setup -0.019 ns (``sample_valid``)
+     - +1.049 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 4.0 ns
-     - clock-to-output 3.644 ns (``meas_data[38]``)
-     - +1.13 ns
+     - clock-to-output 3.565 ns (``meas_valid``)
+     - +1.900 ns
 
-The setup figures are small, and for most sample pins negative, because the
-capture registers are clocked about 2 ns after the ``clk_core`` pin, and the
-clock-to-output figures hold that insertion delay too. The ECO revision's
-sample setup figure is 0.41 ns later than the base's because of the pin
-buffer and the 1.5 to 1.8 mm wire behind it.
+The setup figures are negative because the capture registers are clocked
+about 2.3 ns after the ``clk_core`` pin, and the clock-to-output figures hold
+that insertion delay too. The ECO revision's sample setup figure is 0.71 ns
+later than the base's because of the pin buffer and the 1.5 to 1.8 mm wire
+behind it.
 
 Each ECO sample pin is the input of one ``sg13g2_buf_4`` placed at the pin,
 which drives the long wire to the capture registers near the west edge. The
@@ -266,9 +283,9 @@ pins present these capacitances, read from the func slow models:
    * - Revision
      - ``sample_data``, ``sample_valid``
    * - Base (west edge)
-     - 6.1 to 35.1 fF
+     - 5.0 to 20.7 fF
    * - ECO (south edge, pin buffers)
-     - 6.3 to 6.8 fF
+     - 4.9 to 6.3 fF
    * - ECO of release 1.0.1, without pin buffers
      - 170 to 276 fF
 
@@ -279,9 +296,10 @@ in the block's share. The other ports keep their budgets in both revisions:
 ``hclk``.
 
 For hold at the top, the fast models require the samples to stay stable for
-at most 0.329 ns (base) or 0.156 ns (ECO) after the ``clk_core`` edge at the
-block pin, and the stream outputs change no earlier than 1.097 ns after it
-(``meas_data[29]``), at the same transitions and load.
+at most 0.782 ns (base) or 0.475 ns (ECO) after the ``clk_core`` edge at the
+block pin, and the stream outputs change no earlier than 1.283 ns (base) or
+1.227 ns (ECO) after it (``meas_data[24]``), at the same transitions and
+load.
 
 Resets
 ------
@@ -343,6 +361,48 @@ The lengths are from the project's scan shift simulation of the routed base,
 in which every chain shifts exactly (``make check-scan-shift``, Whole sign-off
 runs, Both revisions from a clean checkout). The ECO added, removed and moved no register.
 
+150 MHz grade
+-------------
+
+The base layout is also signed off with ``clk_core`` at 150 MHz (6.667 ns)
+in mode ``func``, as level ``pordenone_bb_150``. ``hclk``, the scan shift
+clock, every port budget in nanoseconds and the 7.5 ns bound on the
+crossings and the test-mode reset are those of the 133 MHz grade. The ECO
+revision is not signed off at 150 MHz. Its slack at 6.667 ns was recorded
+(setup +0.057 ns, sample inputs +0.216 ns, stream outputs +1.067 ns) but is
+not a hand-off figure (``runs/speed_grade.rst``).
+
+.. list-table:: The base layout at both grades
+   :header-rows: 1
+
+   * - Figure
+     - 133 MHz
+     - 150 MHz
+   * - worst setup slack, slow corner
+     - +0.890 ns
+     - +0.057 ns
+   * - worst hold slack, fast corner
+     - +0.077 ns
+     - +0.077 ns
+   * - standard-cell power, workload, typical corner
+     - 61.78 mW
+     - 69.05 mW
+   * - power with the memories
+     - 76.88 mW
+     - 85.85 mW
+   * - software's bus time per candidate, budget
+     - 380 ``hclk`` cycles
+     - 337 ``hclk`` cycles
+
+The clock figures (Clocks) hold at both grades, since the tree is the same.
+The grade's SDC, ``pordenone_bb_150.sdc``, is the base SDC with the func
+period set to 6.667 ns, and its func models
+(``pordenone_bb_150_func_{slow,typ,fast}.lib``) are written from it with the
+same SPEF. Apart from the library name they equal the 133 MHz func models
+line for line (compared with ``diff`` at release 1.3), because no arc of a
+timing model depends on the period. The top uses them with its own 150 MHz
+clock definition.
+
 Views and constraints
 ---------------------
 
@@ -377,6 +437,9 @@ sessions of both revisions with their SDC and pin files took 8 minutes
    * - ``pordenone_bb_shift_slow.lib``, ``_shift_typ.lib``,
        ``_shift_fast.lib``
      - one Liberty model for each corner, in mode ``shift``
+   * - ``pordenone_bb_150.sdc``, ``pordenone_bb_150_func_slow.lib``,
+       ``_150_func_typ.lib``, ``_150_func_fast.lib`` (base only)
+     - the 150 MHz grade's constraints and its func models for each corner
    * - ``pordenone_bb_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the routed wires for each corner, the same in both
        modes
@@ -435,25 +498,27 @@ at the top, and the fast corner the one for hold.
    * - slow
      - ``slow_1p08V_125C``
      - ``slow_1p08V_125C``
-     - 1.12 pF
+     - 1.087 pF
    * - typical
      - ``typ_1p20V_25C``
      - ``typ_1p20V_25C``
-     - 1 pF
+     - 0.971 pF
    * - fast
      - ``fast_1p32V_m40C``
      - ``fast_1p32V_m55C``
-     - 0.88 pF
+     - 0.854 pF
 
 The three SPEF files hold one extraction of the routed wires, made with the
 flow platform's rule file (``rcx_patterns.rules``), which has the same content
 as the kit's ``IHP_rcx_patterns.rules`` that the sign-off command reads for
 every corner. Resistance is that extraction's, with the technology LEF's via
-resistances, in every file. Capacitance is scaled by 1.12 at slow and 0.88 at
-fast, as sign-off does, and the factor stands in each file's ``*C_UNIT`` line.
-The extraction is the router's own. At the typical corner its total net
-capacitance is 1,131.8 pF, 2.4% above the 1,104.8 pF of the sign-off
-command's extraction of the same layout.
+resistances, in every file. The router's extraction reads 3% more
+capacitance than the sign-off command's, so its capacitance is scaled by
+1.087 at slow, 0.971 at typical and 0.854 at fast, where sign-off scales its
+own by 1.12, 1 and 0.88, and the factor stands in each file's ``*C_UNIT``
+line (``runs/speed_grade.rst``). At the typical corner the scaled total is
+1,092.2 pF, against the 1,098.3 pF of the sign-off command's extraction of
+the same layout.
 
 The setup and hold arcs of the models include the block's 5% OCV derates.
 The clock-to-output and clock tree arcs are nominal and take the top's own
@@ -471,9 +536,10 @@ Estimates and items not checked
 - The SPEF corners are the sign-off command's scaling of one extraction, not
   separate extractions. The kit also ships minimum and maximum rule files,
   which neither sign-off nor the views use.
-- The models were checked against the block's own timing at the sample and
-  stream ports (the slack agrees to 1 ps for the sample setup), but have not
-  been used in a top-level run.
+- The models of release 1.2 were checked against the block's own timing at
+  the sample and stream ports (the slack agreed to 1 ps for the sample
+  setup). Those of release 1.3 were not checked again, and no model has been
+  used in a top-level run.
 - IR drop is static. Current density and dynamic drop are not analysed.
 - Density is not checked, and the block has no metal fill.
 - The shift models have not been used in a top-level scan run. They were read
