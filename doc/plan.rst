@@ -426,12 +426,14 @@ group's anchor, the ports are joined again and the cells are unplaced. Each grou
 overlap they are pushed apart, 16.8 um (four pitches) between groups, and held
 inside the span. The AHB group has its clock and reset in the middle, between
 the read data and the request, so ``hclk`` enters level with the middle of its
-sinks, and the tree root's wire is shortest. In the current netlist the
-anchors are 642 um for the stream, 813 um for the AHB slave and 815 um for
-``tic`` and ``irq``, which gives the stream 193 to 470 um, the AHB group 487
-to 869 um and ``tic`` and ``irq`` 886 to 890 um. The groups meet the memory
-halo and are pushed south, so ``hclk`` stands at 630 um, 183 um south of its
-anchor, and the stream's middle pin 311 um south of its anchor. With the
+sinks, and the tree root's wire is shortest. In the netlist synthesized for
+150 MHz the anchors are 745 um for the AHB slave, 802 um for ``tic`` and
+``irq`` and 928 um for the stream, which gives the AHB group 193 to 575 um,
+``tic`` and ``irq`` 592 to 596 um and the stream 613 to 890 um. The groups
+meet the memory halo and are pushed south, so ``hclk`` stands at 336 um and
+the stream's middle pin 177 um south of its anchor. In the netlist
+synthesized for 133 MHz (release 1.2) the stream's anchor was 642 um and the
+stream stood south of the AHB group, from 193 to 470 um. With the
 ports left on their nets, the unplaced pins drew their cells to the core's
 south end: in release 1.1 the stream's anchor was 34 um, and its pins stood
 from 27 to 304 um, below its output registers.
