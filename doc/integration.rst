@@ -146,8 +146,8 @@ The drops come from the sign-off command's ir check in the whole run of the
 base layout of release 1.3 at 133 MHz (Releases, Release 1.3), at 76.88 mW in
 all, of which 61.78 mW in the standard cells and 15.11 mW in the memories
 (typical corner, workload run). At 150 MHz the same workload draws 85.85 mW,
-of which 69.05 mW in the standard cells, and the drops scale with it to about
-0.55 and 0.49 mV. Release 1.2 had 0.61 mV on ``VDD`` and 0.48 mV on ``VSS`` at
+of which 69.05 mW in the standard cells, and the same check of the 150 MHz
+level reads 0.54 mV (0.05%) and 0.49 mV (0.04%). Release 1.2 had 0.61 mV on ``VDD`` and 0.48 mV on ``VSS`` at
 58.50 mW of standard-cell
 power. The drop is highest near (595, 1350) um on ``VDD`` and (1095, 363) um on ``VSS``. The figure holds each strap at the supply
 along its whole length, so the drop along a strap between the top's TopMetal2

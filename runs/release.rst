@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit afaf2a8: the base layout built for 150 MHz and signed
+off at 133 MHz (``pordenone_bb``) and at 150 MHz (``pordenone_bb_150``), and
+the ECO revision on it, with the RTL of release 1.1
+(``runs/speed_grade.rst``).
+
+A first make signoff, of commit fcbf7d5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran at its defaults in a fresh clone of fcbf7d5 from
+18:24 UTC on 2026-12-22, built the layouts that release 1.3 has (base DEF
+``8529f6ac``, ECO ``4569a27e``), and the base whole run (18:29:12 to
+19:17:35) ended in::
+
+   FAIL  crossings    5 of 7 items passed, 108 s
+           fail static/u_ahb.bridge_addr: u_ahb.bridge_addr, scan_out: matches no crossing that an earlier entry has not taken; ...
+           fail qualified/u_ahb.bridge_addr: scan_out[7] takes u_ahb.bridge_wdata with no select, enable or clock gate that follows from a listed synchroniser out of hclk ...
+   FAIL  record       14 of 19 items passed, 0 s
+           fail cell_power_mw: 61.776, recorded as 58.502 (within 1.17)
+   SIGNOFF FAIL pordenone_bb (not signed off): 28 passed; failed: crossings, record; ...
+
+Every other group passed, DRC, LVS, IR and clocks included. The stitch by
+location now ends chain 7 on ``u_ahb.bridge_wdata[5]``, and the record still
+held release 1.2's figures. The run was stopped, the configurations name
+``u_ahb.bridge_wdata`` in the static crossing, and ``runs/signoff.csv`` was
+renewed from ``--only`` runs with ``--record`` on the same layouts (commit
+afaf2a8).
+
+Clean-checkout make signoff, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran at its defaults (``THREADS`` 8, ``SIGNOFF_JOBS`` 7) in
+a fresh clone of afaf2a8 with an empty ``build/`` and the specification's
+lock beside it, from 19:47:07 to 22:16:37 UTC on 2026-12-22 (2 hours 29
+minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Time
+     - Result
+   * - synthesis to GDS of both revisions, with their views
+     - 19:47:07 to 19:51:21
+     - 4 minutes 14 seconds
+     - DEF hashes base ``8529f6ac``, ECO ``4569a27e``, those of the working
+       tree's layouts and of the --only runs behind ``runs/signoff.csv``
+   * - base whole run at 133 MHz, ``-j 7``
+     - 19:51:21 to 20:36:52
+     - 46 minutes
+     - SIGNOFF PASS pordenone_bb: 30 passed
+   * - ECO whole run, ``-j 7``, with the base layout's checks beside it
+     - 20:36:52 to 21:28:05
+     - 51 minutes
+     - SIGNOFF PASS pordenone_bb_eco: 31 passed; base checks passed
+   * - base whole run at 150 MHz, ``-j 7``, with the ECO layout's checks
+       beside it
+     - 21:28:05 to 22:16:34
+     - 48 minutes
+     - SIGNOFF PASS pordenone_bb_150: 30 passed; ECO checks passed
+
+The goal ``cell_power_mw`` passed in every run: 61.776 mW (base, at most
+62.2), 61.875 mW (ECO, at most 62.2) and 69.054 mW (150 MHz, at most 70.0).
+The DRC check took 2,724 s (base), 3,064 s (ECO) and 2,900 s (150 MHz).
+
+.. code-block:: text
+
+   samples: 1735, every 5 s, over 145.3 min
+   machine memory: 47.2 GiB
+   peak of pordenone_bb: 23.9 GiB at minute 12
+   peak of pordenone_bb_150: 24.3 GiB at minute 108
+   peak of pordenone_bb_eco: 24.7 GiB at minute 59
+   peak of the runs together: 24.7 GiB at minute 59
+   peak of the whole process tree: 25.3 GiB at minute 59
+   peak in use on the machine: 37.8 GiB at minute 12
+
+The machine's peak includes the release runs below.
+
+Release runs, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release runs (``signoff run <configuration> --release -j 4 --out`` a
+folder of their own) read the same clone and its layouts. To land within the
+day they ran one after the other beside the whole runs, from the end of the
+build: the base and the 150 MHz level beside the base whole run and the ECO
+whole run, and the ECO revision beside the ECO whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - UTC
+     - Verdict
+   * - base, 133 MHz
+     - afaf2a8
+     - 19:51:30 to 20:17:09 (26 minutes)
+     - SIGNOFF PASS pordenone_bb: 30 passed
+   * - base, 150 MHz
+     - afaf2a8
+     - 20:17:09 to 20:45:05 (28 minutes)
+     - SIGNOFF PASS pordenone_bb_150: 30 passed
+   * - ECO
+     - afaf2a8
+     - 20:45:05 to 21:14:08 (29 minutes)
+     - SIGNOFF PASS pordenone_bb_eco: 31 passed
+
 Release 1.2
 -----------
 

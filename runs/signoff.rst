@@ -1,6 +1,84 @@
 Whole sign-off runs
 ===================
 
+Release 1.3, from a clean checkout
+----------------------------------
+
+``make signoff`` at its defaults ran in a fresh clone of commit afaf2a8 with
+an empty ``build/`` and the specification's lock beside it, on the layouts
+built for 150 MHz (base DEF ``8529f6ac``, ECO DEF ``4569a27e``). Its steps,
+times and memory are in ``runs/release.rst`` (Release 1.3). The three whole
+runs ended in SIGNOFF PASS (base 30 passed, ECO 31 passed, 150 MHz 30
+passed); the lock, goals and record items passed.
+
+.. list-table:: Worst slack of each mode and corner, release 1.3 (ns; setup includes output and recovery checks; TNS is 0 everywhere)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - base 133 MHz, ``func``
+     - +0.890
+     - +2.830
+     - +3.077
+     - +0.210
+     - +0.132
+     - +0.077
+   * - base 150 MHz, ``func``
+     - +0.057
+     - +2.072
+     - +2.545
+     - +0.210
+     - +0.132
+     - +0.077
+   * - base, ``shift``
+     - +1.179
+     - +3.635
+     - +5.010
+     - +0.210
+     - +0.132
+     - +0.077
+   * - ECO, ``func``
+     - +0.890
+     - +1.994
+     - +2.503
+     - +0.210
+     - +0.132
+     - +0.077
+   * - ECO, ``shift``
+     - +1.178
+     - +3.635
+     - +5.009
+     - +0.210
+     - +0.132
+     - +0.077
+
+Static IR drop is 0.487 mV on ``VDD`` (0.04%) and 0.434 mV on ``VSS``
+(0.04%) at 133 MHz in both revisions, and 0.544 and 0.486 mV at 150 MHz.
+The command's clock figures at the slow corner are 2.337 ns (ECO 2.338) of
+mean latency, 0.475 ns of skew and 0.169 ns of port skew.
+
+The project's checks of the same ``make signoff``:
+
+.. code-block:: text
+
+   base: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   base: PASS xprop: 0 cycles with an unknown control output
+   base: PASS clock_tree: insertion 2.642 ns (limit 3.0), skew 0.476 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   base: PASS idle_power: 3.13% of full load (idle 1.931 mW, workload 61.776 mW, limit 15%)
+   base: PASS idle_power: idle 1.6621 mW against full load 54.4588 mW, 3.1% (limit 15%), route with sign-off parasitics
+   base: PASS targets: floorplan: floorplan utilization 52.18%, ...; route: route utilization 56.97%, ...
+   eco: PASS scan_shift: 8 chains of 1563,1563,1563,1563,1563,1563,1563,1562 registers shift exactly
+   eco: PASS xprop: 0 cycles with an unknown control output
+   eco: PASS clock_tree: insertion 2.643 ns (limit 3.0), skew 0.476 ns (limit 0.6), 3 of 3 corners, eco, sign-off parasitics
+   eco: PASS idle_power: 3.36% of full load (idle 2.080 mW, workload 61.875 mW, limit 15%)
+   eco: PASS idle_power: idle 1.8116 mW against full load 54.5577 mW, 3.3% (limit 15%), eco with sign-off parasitics
+   eco: PASS targets: floorplan: floorplan utilization 52.18%, ...; eco: eco utilization 56.98%, ...
+
 Release 1.2, from a clean checkout
 ----------------------------------
 

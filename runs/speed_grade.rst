@@ -409,8 +409,10 @@ under the goal.
 Release 1.3 layout at 150 MHz
 -----------------------------
 
-Layout g5 (commit fcbf7d5, base DEF ``8529f6ac``, ECO DEF ``4569a27e``, the
-same as the clean-checkout ``make signoff``). Ends under +0.2 ns at 6.667 ns,
+Layout g5 (commit fcbf7d5, base DEF ``8529f6ac``, ECO DEF ``4569a27e``),
+which the clean-checkout ``make signoff`` of commit afaf2a8 built again and
+signed off whole: SIGNOFF PASS for ``pordenone_bb``, ``pordenone_bb_eco`` and
+``pordenone_bb_150`` (``runs/release.rst``, Release 1.3). Ends under +0.2 ns at 6.667 ns,
 slow corner, in the same classes (131 ends, none failing):
 
 .. list-table:: Ends under +0.2 ns, release 1.3 layout at 6.667 ns

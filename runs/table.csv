@@ -68,3 +68,9 @@ grade_g2,global route,0.253,0.000,0.084,,,,sign-off's Liberty; -roughly 0.12 in 
 grade_g3,routed,0.075,0.000,0.016,,0,2330595,wire factors and fill share; sign-off slack passes at 150 MHz; electrical fails 126 constant-net pins under a design-wide 0.75 ns limit; 59.12 mW at 133 MHz
 grade_g4,routed,0.055,0.000,-0.111,,0,2346095,limit on data paths; sign-off: 9 clock gate output pins over 0.75 ns and shift output hold at scan_out[7]; 61.00 mW at 133 MHz
 grade_g5,routed,0.057,0.000,0.077,,0,2349432,second buffer at 41 far clock gates and shift hold repair; DEF 8529f6ac; sign-off slack and electrical pass at 150 and 133 MHz and in the ECO revision (DEF 4569a27e); 61.78 mW at 133 MHz and 69.05 at 150
+signoff_afaf2a8_base,whole sign-off,0.890,0.000,0.077,3883,0,1460318,release 1.3: make signoff at its defaults in a clean clone of afaf2a8; SIGNOFF PASS 30 passed; cell_power 61.78 mW; 46 minutes
+signoff_afaf2a8_eco,whole sign-off,0.890,0.000,0.077,,0,,release 1.3: same make signoff; SIGNOFF PASS 31 passed; cell_power 61.88 mW; 51 minutes
+signoff_afaf2a8_150,whole sign-off,0.057,0.000,0.077,3883,0,1460318,release 1.3: same make signoff; pordenone_bb_150 SIGNOFF PASS 30 passed; cell_power 69.05 mW; 48 minutes
+release_afaf2a8_base,release sign-off,0.890,0.000,0.077,3883,0,,release 1.3: --release -j 4 at afaf2a8 on that make signoff layout; SIGNOFF PASS 30 passed; 26 minutes
+release_afaf2a8_150,release sign-off,0.057,0.000,0.077,3883,0,,release 1.3: --release -j 4 at afaf2a8; pordenone_bb_150 SIGNOFF PASS 30 passed; 28 minutes
+release_afaf2a8_eco,release sign-off,0.890,0.000,0.077,,0,,release 1.3: --release -j 4 at afaf2a8; SIGNOFF PASS 31 passed; 29 minutes
