@@ -42,6 +42,8 @@ module ahb_slave
   logic status_access;
   logic local_error;
   logic request_allowed;
+  logic [15:0] held_addr;
+  logic held_write;
 
   // core reset as seen from hclk
   reset_sync u_core_reset_sync (
@@ -90,9 +92,6 @@ module ahb_slave
       hresp <= 1'b0;
       hrdata <= '0;
       bridge_req <= 1'b0;
-      bridge_addr <= '0;
-      bridge_wdata <= '0;
-      bridge_write <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -106,8 +105,6 @@ module ahb_slave
               hrdata <= {31'b0, core_reset};
             end else begin
               hreadyout <= 1'b0;
-              bridge_addr <= haddr;
-              bridge_write <= hwrite;
               if (hwrite) begin
                 state <= WRITE_DATA;
               end else begin
@@ -119,7 +116,6 @@ module ahb_slave
         end
 
         WRITE_DATA: begin
-          bridge_wdata <= hwdata;
           bridge_req <= request_allowed;
           state <= REQUEST;
         end
@@ -156,6 +152,32 @@ module ahb_slave
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The bridge buses have no reset and change only at the edge that raises the
+  // request. A request is raised only while the synchronized acknowledge reads
+  // low, which after hresetn takes two hclk edges and after a request dropped
+  // for a core reset follows the two-cycle ERROR, so the core can no longer
+  // take an earlier request (two clk_core edges after it fell) when they
+  // change. The master holds hwdata through the wait states of a write.
+  always_ff @(posedge hclk) begin
+    if (state == IDLE && address_phase && !local_error && !status_access) begin
+      held_addr <= haddr;
+      held_write <= hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == IDLE && address_phase && !local_error && !status_access && !hwrite
+        && request_allowed) begin
+      bridge_addr <= haddr;
+      bridge_write <= 1'b0;
+    end else if ((state == WRITE_DATA || (state == REQUEST && !bridge_req && !core_reset))
+                 && request_allowed) begin
+      bridge_addr <= held_addr;
+      bridge_write <= held_write;
+      bridge_wdata <= hwdata;
     end
   end
 

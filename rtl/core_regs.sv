@@ -352,6 +352,23 @@ module core_regs
     end
   end
 
+  // The bridge buses that the core takes are those of the clk_core edge at which
+  // the first request stage took the request: from the edge after it (the stage
+  // holds the request) until the core takes it, they do not change. A request
+  // is on its way while the first stage or request_sync holds it and the core
+  // is idle or still finishing an access whose request fell.
+  logic [48:0] bridge_bus;
+  assign bridge_bus = {bridge_addr, bridge_write, bridge_wdata};
+
+  property bridge_bus_held;
+    @(posedge clk) disable iff (!rst_n)
+      (($past(bridge_req) || request_sync)
+       && (state == IDLE || ((state == ACCESS || state == MEMORY_WAIT) && request_dropped)))
+      |-> (bridge_bus === $past(bridge_bus));
+  endproperty
+
+  assert_bridge_bus_held: assert property (bridge_bus_held);
+
   // read data and response, no reset
   always_ff @(posedge clk) begin
     if (finish) begin
@@ -414,7 +431,7 @@ module core_regs
         pred_write <= 1'b1;
       end
 
-      if (access_finish && !access_write && score_hit && (register_index == SCORE_LAST)) begin
+      if (access_finish && !access_write && !access_error && score_hit && (register_index == SCORE_LAST)) begin
         score_read_last <= 1'b1;
       end
     end

@@ -371,6 +371,9 @@ task automatic run_registers();
     fail($sformatf("SCORER_STATUS 0x%08h right after a start", data));
   ahb_poll(ADDR_SCORER_STATUS, 32'h4, data, 3000);
   ahb_expect(ADDR_SCORER_STATUS, 32'h0000_0104, "SCORER_STATUS after a candidate");
+  for (int offset = 1; offset < 4; offset++)
+    ahb_expect_error(1'b0, score_address(NUM_SLOTS - 1) + 16'(offset), 3'd2, "unaligned SCORE[11]");
+  ahb_expect(ADDR_SCORER_STATUS, 32'h0000_0104, "SCORER_STATUS after refused reads of SCORE[11]");
   read_scores('0, "candidate without history");
   ahb_expect(ADDR_SCORER_STATUS, 32'h0000_0100, "SCORER_STATUS after SCORE[11]");
 
