@@ -57,7 +57,7 @@ Ports
    * - ``hclk``
      - in
      -
-     - AHB clock, 66 MHz, asynchronous to ``clk_core``
+     - AHB clock, 66 MHz or slower, asynchronous to ``clk_core``
    * - ``hresetn``
      - in
      - hclk
@@ -88,7 +88,8 @@ Sample intake
 Each 2-bit sample stands for ``(1 - 2*sign) * (1 + 2*magnitude)``, so -3, -1, +1
 or +3. One set can arrive in every cycle. A set presented with ``sample_valid``
 at clock edge ``k`` reaches the accumulators of every enabled channel at edge
-``k+4``, the same on every antenna. Sets are ignored while ``rst_core_n`` holds
+``k+4``, the same on every antenna. The channels take it, and their NCOs
+advance, at edge ``k+2``. Sets are ignored while ``rst_core_n`` holds
 the core in reset and by channels that are disabled or still seeking.
 
 Channel arithmetic
@@ -161,11 +162,15 @@ Loop engine arithmetic
 ----------------------
 
 The loop engine takes pending dumps round-robin from the lowest channel number
-after the last one served, and retires each within 64 cycles from its first
-gather cycle to its write-back. ``DUMP_CYCLES`` reports that interval. With
-``CONTROL.LOOP_ENABLE`` at 0 dumps are taken and discarded without any
-write-back. The engine reads ``LOOP_ENABLE`` when it takes a dump, so a change
-while a dump is being served applies from the next dump.
+after the last one served (channel 0 first after reset), and retires each
+within 64 cycles from its first gather cycle to its write-back. ``DUMP_CYCLES``
+reports that interval. For a dump that is discarded or cancelled, the interval
+ends in the cycle in which it is dropped. With ``CONTROL.LOOP_ENABLE`` at 0
+dumps are taken and discarded without any write-back. The engine reads
+``LOOP_ENABLE`` when it takes a dump, so a change while a dump is being served
+applies from the next dump. Each of the five loop filters takes its ``kp`` and
+``ki`` from ``LOOP_GAINS`` when it computes, so a write while a dump is served
+can reach some of its loops only.
 
 Normalization
    ``m`` is the largest magnitude of the twelve dump values. With ``b`` the bit
@@ -271,7 +276,8 @@ Back to back
    768 cycles each. When a candidate ends with the previous scores still
    unread (``SCORER_STATUS.UNREAD`` is 1), its scores stay in the lanes and the
    pending candidate waits until software reads ``SCORE[11]``; the held scores
-   then move to the score registers. A second start while one is pending has no
+   then move to the score registers. A start while scores are held in the lanes
+   also makes the candidate pending. A second start while one is pending has no
    effect. Rows written by a tic during a candidate are read as they are when
    read; software that needs a fixed history sets ``HISTORY_HOLD``.
 
@@ -280,12 +286,16 @@ Measurement stream
 
 Each tic, unless the previous record is still being sent, takes a snapshot of
 every channel in the cycle after the tic is registered and sends one record of
-``1 + 2N`` words, header first, with ``meas_last`` on the last word. A word is
+``1 + 2N`` words, header first, with ``meas_last`` on the last word. The
+snapshot holds the channel state after the sets presented up to the edge
+before the one at which ``tic`` is first seen high. A word is
 sent in each cycle in which ``meas_valid`` and ``meas_ready`` are both high.
 ``meas_data``, ``meas_valid`` and ``meas_last`` hold while ``meas_ready`` is
 low. A tic that comes while a record is still being sent gets no record: its
 snapshot is not taken, ``MEAS_SKIPPED`` counts it and ``IRQ_STATUS.MEAS_OVERRUN``
-is set. The history and the tic count still advance.
+is set. The history and the tic count still advance. A record whose last word
+is taken no later than the edge after the one at which ``tic`` is first seen
+high is sent, and that tic gets its record.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -301,7 +311,8 @@ is set. The history and the tic count still advance.
    * - 47:32
      - ``TIC_COUNT`` of this tic
    * - 31:24
-     - history row written by this tic
+     - history row written by this tic, or the unchanged ``HISTORY_ROW`` when
+       bit 23 is 0
    * - 23
      - 1 if the history was written (``HISTORY_HOLD`` was 0)
    * - 22:16
@@ -319,7 +330,7 @@ is set. The history and the tic count still advance.
    * - first, 63:60
      - channel number ``c``
    * - first, 59:54
-     - ``PRN``
+     - ``PRN`` register
    * - first, 53
      - channel enabled
    * - first, 52
@@ -332,8 +343,12 @@ is set. The history and the tic count still advance.
      - code fraction ``f[31:18]``
    * - first, 23:0
      - carrier phase ``p[31:8]``
-   * - second, 63:16
-     - single differences ``OFFSET1[23:8]``, ``OFFSET2[23:8]``, ``OFFSET3[23:8]``
+   * - second, 63:48
+     - ``OFFSET1[23:8]``
+   * - second, 47:32
+     - ``OFFSET2[23:8]``
+   * - second, 31:16
+     - ``OFFSET3[23:8]``
    * - second, 15
      - ``STATE_VALID`` bit
    * - second, 14
@@ -348,11 +363,17 @@ Only 32-bit transfers (``hsize`` = 2) are accepted. Every transfer to the core
 has wait states: the slave holds one transfer, passes it to ``clk_core`` by a
 four-phase request and acknowledge, and completes it when the acknowledge
 returns. Access times are given below. History and filter-state reads add
-the wait for a free memory port, and a write to a channel register or to
+the wait for a free memory port: with the port free, a filter-state read is
+acknowledged three ``clk_core`` cycles after a register read would be, and a
+history read four, before that wait. A write to a channel register or to
 ``CHANNEL_ENABLE`` can wait seven more ``clk_core`` cycles while a tic is
 being written. Unaligned addresses get ERROR. An ERROR response is two
-cycles, the first with ``hreadyout`` low. IDLE and BUSY transfers get a
-zero-wait OKAY. The outcomes are:
+cycles, the first with ``hreadyout`` low. The slave itself refuses ``hsize``
+other than 2, writes to ``BLOCK_STATUS`` and transfers while ``CORE_RESET``
+reads 1, with the first ERROR cycle right after the address phase; the other
+ERROR responses come from the core, and their last cycle is one cycle after
+the access time of the table. A refused transfer has no effect. IDLE and BUSY
+transfers get a zero-wait OKAY. The outcomes are:
 
 ========================================================== =============
 Transfer                                                   Response
@@ -372,6 +393,9 @@ Access time
 
    * The slave raises the request at the edge that ends a read's address
      phase, and at the next edge for a write, which first takes ``hwdata``.
+     A request that waits for the previous acknowledge to read low is raised
+     later, and a write then takes ``hwdata`` at that edge, which the master
+     holds through the wait states.
    * The core starts the access at the third ``clk_core`` edge after the
      request rises and, for a register, raises the acknowledge at the
      fourth, 22.5 to 30 ns after the request.
@@ -387,9 +411,10 @@ Access time
 
    A transfer therefore waits for the previous acknowledge to fall when its
    address phase comes soon after the previous transfer through the bridge.
-   The table gives the least and the most access time at each distance,
-   which is counted in ``hclk`` cycles from that transfer's last data cycle
-   to the address phase, 0 being the last data cycle itself. The figures
+   The table gives the least and the most access time at each distance for
+   ``hclk`` at 66 MHz, which is counted in ``hclk`` cycles from that
+   transfer's last data cycle to the address phase, 0 being the last data
+   cycle itself. The figures
    hold for register transfers that end with OKAY after a transfer that also
    ended with OKAY, with no reset between them. ``BLOCK_STATUS`` reads and
    the ERROR responses that the slave gives without the core do not pass
@@ -462,7 +487,8 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - W1C
      - 0
      - [0] TIC, [1] CANDIDATE_DONE, [2] DUMP_OVERRUN, [3] MEAS_OVERRUN;
-       each bit is set by its event and cleared by writing 1
+       each bit is set by its event and cleared by writing 1. An event in the
+       cycle of a clearing write sets the bit.
    * - 0x0014
      - IRQ_ENABLE
      - RW
@@ -484,7 +510,8 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - DUMP_OVERRUN
      - W1C
      - 0
-     - [N-1:0] a dump replaced a pending one
+     - [N-1:0] a dump replaced a pending one. An event in the cycle of a
+       clearing write sets the bit.
    * - 0x0024
      - STATE_VALID
      - RO
@@ -499,7 +526,8 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - SCORER_STATUS
      - RO
      - 0
-     - [0] ACTIVE, [1] PENDING, [2] UNREAD, [15:8] candidates completed,
+     - [0] ACTIVE: the history is being read or the lanes drain (0 while
+       scores are held), [1] PENDING, [2] UNREAD, [15:8] candidates completed,
        modulo 256
    * - 0x0030
      - CANDIDATE_CYCLES
@@ -509,7 +537,9 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
        completions, saturating at 65535 (768 for back-to-back candidates).
        That clock runs while a candidate is active or pending, and for one
        cycle after each completion, PREDICTED write, START and read of
-       ``SCORE[11]``
+       ``SCORE[11]``. A lone candidate is active for 773 cycles, its 768 reads
+       and five in which the lanes drain. The first completion after reset
+       counts from the reset.
    * - 0x0034
      - DUMP_CYCLES
      - RO
@@ -519,7 +549,7 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - MEAS_SKIPPED
      - RO
      - 0
-     - [15:0] tics that got no record
+     - [15:0] tics that got no record, modulo 65536
    * - 0x0100 + 0x20c
      - PRN
      - RW
@@ -551,7 +581,8 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - STATUS
      - RO
      - 0
-     - [0] READY (seek done), [1] dump pending
+     - [0] READY (seek done), which a disable leaves as it is until the next
+       start, [1] dump pending
    * - 0x0800 + 4(6b + p)
      - PREDICTED[b][p]
      - RW
@@ -563,7 +594,7 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
      - RO
      - 0
      - [19:0] score of slot ``s``, sign-extended; reading ``SCORE[11]`` clears
-       UNREAD
+       UNREAD and moves held scores in, so software reads it last
    * - 0x1000 + 8w + 4h
      - FILTER_STATE
      - RO
@@ -580,8 +611,11 @@ Requests that meet
 
 AHB write and loop write-back of one channel register
    If both reach a rate or offset register in the same cycle, the AHB value is
-   stored. A later write-back replaces it, because the engine computes from its
-   stored filter state once ``STATE_VALID`` is set.
+   stored. A write-back computes from the rates and offsets gathered with its
+   dump, and for the rates from its stored filter state once ``STATE_VALID``
+   is set. It therefore replaces an AHB write of that register that lands
+   between the gather and the write-back, and adds its offset step to an
+   ``OFFSET`` written before the gather.
 
 Tic writes and AHB reads against scorer reads of the history
    The nine memories form five banks, and the two memories of a bank are never

@@ -62,10 +62,10 @@ capture, channel copy, mixer register and accumulator. The NCO outputs used by
 the mixers are registered and aligned to the same sample, and the NCO phase
 and accumulator updates are one-cycle loops.
 
-The loop engine retires a dump in at most 64 cycles. Dumps of one channel are
-at least 2,046 cycles apart (two sample sets per chip at least), so eight
-channels need at most 512 of every 2,046 cycles and the engine is idle most of
-the time.
+The loop engine retires a dump in at most 64 cycles. Every ``CODE_RATE`` below
+2\ :sup:`32` gives at least 1,023 sample sets a code period, so dumps of one
+channel are at least 1,023 cycles apart, eight channels need at most 512 of
+every 1,023 cycles and the engine is idle much of the time.
 
 The scorer reads address ``t/3`` of the three memories of baseline ``t mod 3``
 in cycle ``t``. The nine memories form five banks of two facing memories (the
