@@ -159,7 +159,8 @@ Crossings
    * - ``hclk``
      - ``clk_core``
      - address, write data, direction
-     - held while the request is high (qualified by the synchronized request)
+     - no reset, loaded only when the request is raised and held until the
+       next raise (qualified by the synchronized request)
    * - ``clk_core``
      - ``hclk``
      - bridge acknowledge
@@ -178,16 +179,32 @@ Crossings
      - static: the port carries data only in shift mode
 
 Scan chain 7 ends on an ``hclk`` register, which the stitch by location
-chooses: ``u_ahb.bridge_addr[4]`` in the layouts of release 1.1, a register of
-the bridge's write data in those of release 1.0.1. The sign-off configuration
-names that register in its static crossing, so a layout whose stitch ends
-the chain elsewhere needs the entry changed, and the crossings check of the
-sign-off command fails until it is.
+chooses: ``u_ahb.held_addr[6]``, a bit of the slave's held address. Each
+sign-off configuration names that register in its static crossing, so a
+layout whose stitch ends the chain elsewhere needs the entry changed, and the
+crossings check of the sign-off command fails until it is.
+
+The slave takes a transfer's address and direction into ``held_addr`` and
+``held_write`` at the address phase. The bridge buses have no reset and are
+loaded only at the ``hclk`` edge that raises the request, the write data from
+``hwdata``, which the master holds through the wait states. A request is
+raised only while the synchronized acknowledge reads low: it reads 1 for two
+``hclk`` edges after ``hresetn``, a request dropped for a core reset is
+followed by the two-cycle ERROR, and after an acknowledged transfer the
+acknowledge falls only once the core has seen the request fall. The buses
+therefore change at least two ``hclk`` cycles (30.3 ns) after a request falls,
+while the core can take a request only up to two ``clk_core`` edges (15 ns at
+133 MHz) after it falls. The assertion ``assert_bridge_bus_held`` in
+``core_regs`` checks in every bench run that the buses do not change from the
+``clk_core`` edge after the first request stage takes the request until the
+core takes it.
 
 Every crossing path is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of one ``clk_core`` period (7.5 ns) with its hold
 check removed, so that data settles before the synchronized request or
-acknowledge can be seen (two destination cycles at least).
+acknowledge can be seen (two destination cycles at least). The hold check is
+not needed because, as above, no qualified bus changes while its receiver can
+still take the previous value.
 
 Port budgets
 ------------

@@ -249,8 +249,11 @@ last word is taken. Output registers and a skid register drive the pins;
 Bridge
 ------
 
-The hclk side raises ``bridge_req`` with ``bridge_addr``, ``bridge_wdata`` and
-``bridge_write`` held stable until the request falls. ``core_regs``
+The hclk side takes the address phase into ``held_addr`` and ``held_write``,
+and loads ``bridge_addr``, ``bridge_write`` and ``bridge_wdata`` (no reset)
+only at the edge that raises ``bridge_req``, so they hold until the next raise,
+which comes no earlier than two ``hclk`` cycles after the request falls
+(``doc/plan.rst``, Crossings). ``core_regs``
 synchronizes it with ``sync_2ff``, performs the access once, loads
 ``bridge_rdata`` and ``bridge_error`` and then raises ``bridge_ack``; it lowers
 the acknowledge after the synchronized request falls. The hclk side

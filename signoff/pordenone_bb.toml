@@ -100,14 +100,14 @@ reason = "the bridge's request and acknowledge, each through a sync_2ff"
 
 [[crossing]]
 scheme = "static"
-from = ["u_ahb.bridge_wdata"]
+from = ["u_ahb.held_addr"]
 to = ["scan_out"]
-reason = "the last flop of scan chain 7, an hclk register of the bridge's write data, drives scan_out[7], which carries data only in shift mode"
+reason = "the last flop of scan chain 7, an hclk register of the bridge's held address, drives scan_out[7], which carries data only in shift mode"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata"]
-reason = "held while the request is high, and taken only after the synchronized request rises"
+reason = "loaded only at the hclk edge that raises the request, which waits until the core can no longer take the previous request, held until the next raise, and taken only after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
