@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has a failing case, the fix now in the plan or
 the specification, and the testbench run or flow run that covers it. Findings
 R1 to R8 come from the first review of the plan, C1 to C6 from a second one,
-L1 to L3 from later changes, and R9 to R13 from the review of the speed grade.
+L1 to L5 from later changes, and R9 to R13 from the review of the speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,10 @@ L1 to L3 from later changes, and R9 to R13 from the review of the speed grade.
 Later changes to the architecture
 ---------------------------------
 
-The findings below came from runs of the first layout and of the testbench,
-and changed the plan; each was reviewed in the same way.
+The findings L1 to L3 below came from runs of the first layout and of the
+testbench, and changed the plan; L4 and L5 came from cases worked against the
+interface specification after release 1.3, and changed the RTL. Each was
+reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,30 @@ and changed the plan; each was reviewed in the same way.
      - Tic rising edges must be at least 10 ``clk_core`` cycles apart (the
        receiver's tics are 1 ms apart).
      - testbench run ``history``
+   * - L4
+     - An unaligned read of ``SCORE[11]`` (0x092D to 0x092F) gets ERROR but,
+       like a read of ``SCORE[11]``, clears ``UNREAD`` and moves held scores
+       into ``SCORE``: ``SCORER_STATUS`` reads 0x00000100 in place of
+       0x00000104.
+     - serious
+     - The read pulse of ``SCORE[11]`` is taken only for a transfer without
+       error; a refused transfer has no effect.
+     - testbench run ``registers``: refused reads at 0x092D to 0x092F leave
+       ``SCORER_STATUS`` at 0x00000104
+   * - L5
+     - ``hresetn`` cleared the bridge's address, direction and write data
+       while the synchronized request could still read 1, so the core could
+       take a mix of old and cleared bits (``CHANNEL_ENABLE`` written with
+       0x0000000F, or a write landing in ``CONTROL``) and complete it without
+       an acknowledge. After a short ``hresetn`` pulse the first address phase
+       loaded the address 0.15 ns of ideal clock after the core's last chance
+       to take the cut request.
+     - serious
+     - The buses have no reset and are loaded only at the ``hclk`` edge that
+       raises the request, which comes at least two ``hclk`` cycles after any
+       request falls (``doc/plan.rst``, Crossings).
+     - assertion ``assert_bridge_bus_held`` in ``core_regs``, in every
+       testbench run; it fails in run ``resets`` with the earlier slave
 
 Speed grade
 -----------

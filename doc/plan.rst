@@ -430,7 +430,7 @@ from the top as one bundle, so a group stands beside the cells that serve it.
      - east end of the span west of the history block
 
 The east groups share the edge from 4.2 um above the core's south edge to
-4.2 um below the memory halo, 866 um in all (871 um in release 1.1). The pins stand on Metal3 at a
+4.2 um below the memory halo, 26.88 to 893.76 um (867 um). The pins stand on Metal3 at a
 pitch of 4.2 um (ten horizontal tracks), the same as release 1.0, so the 161
 east pins take 664 um and leave about 200 um between groups. The test pins
 stand on Metal2 at 4.32 um (nine vertical tracks).
@@ -444,11 +444,11 @@ overlap they are pushed apart, 16.8 um (four pitches) between groups, and held
 inside the span. The AHB group has its clock and reset in the middle, between
 the read data and the request, so ``hclk`` enters level with the middle of its
 sinks, and the tree root's wire is shortest. In the netlist synthesized for
-150 MHz the anchors are 745 um for the AHB slave, 802 um for ``tic`` and
-``irq`` and 928 um for the stream, which gives the AHB group 193 to 575 um,
-``tic`` and ``irq`` 592 to 596 um and the stream 613 to 890 um. The groups
-meet the memory halo and are pushed south, so ``hclk`` stands at 336 um and
-the stream's middle pin 177 um south of its anchor. In the netlist
+150 MHz the anchors are 724 um for the AHB slave, 797 um for ``tic`` and
+``irq`` and 935 um for the stream, which gives the AHB group 197 to 579 um,
+``tic`` and ``irq`` 596 to 600 um and the stream 617 to 894 um. The groups
+meet the memory halo and are pushed south, so ``hclk`` stands at 339 um and
+the stream's middle pin 180 um south of its anchor. In the netlist
 synthesized for 133 MHz (release 1.2) the stream's anchor was 642 um and the
 stream stood south of the AHB group, from 193 to 470 um. With the
 ports left on their nets, the unplaced pins drew their cells to the core's
@@ -458,7 +458,7 @@ from 27 to 304 um, below its output registers.
 The scan chains are stitched by location over the whole core after the first
 placement, so their ends are spread across it. The north edge is free only
 west of the history block (20 to 605 um), and the test group stands at its
-east end (527 to 600 um), the point of that span nearest to the chain ends in
+east end (526 to 600 um), the point of that span nearest to the chain ends in
 the middle of the core. The shift clock is 40 ns, so these pins have no
 timing weight.
 
@@ -553,9 +553,7 @@ hierarchy.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fb073d5. The testbench then met the sign-off
+The RTL is frozen at commit 1965e57, which mends the two bridge faults of
+``doc/design_review.rst`` (L4 and L5). The testbench there meets the sign-off
 command's coverage bars (90% of lines and of branches) and its mutant bars.
-From that commit on, an RTL change needs a reason from a report, a review or
-a failing test. Release 1.2 met its power goal with synthesis and layout
-settings alone and changed no RTL file. Release 1.3 closes the 150 MHz grade
-with layout and constraint changes alone, so the freeze stands at fb073d5.
+An RTL change needs a reason from a report, a review or a failing test.
