@@ -138,7 +138,9 @@ A reset of one domain alone:
    and streaming; a write that the core had already taken completes there.
    The slave's acknowledge synchronizer resets to busy, and it raises no
    request until the synchronized acknowledge reads low, so a stale
-   acknowledge never completes a new transfer. A transfer in the first cycle
+   acknowledge never completes a new transfer. It leaves the bridge buses as
+   they are, so a request that the core still takes keeps its own address,
+   direction and data (Crossings). A transfer in the first cycle
    after ``hresetn`` rises is taken, waits at most three ``hclk`` cycles for
    the acknowledge to read low, and completes normally.
 

@@ -30,8 +30,9 @@ A unit therefore sees every pulse addressed to it at the edge that ends the
 pulse. A unit's ``busy`` output must stay high for as long as the unit needs
 its clock for work that no pulse starts.
 
-All units reset from ``core_rst_n`` (asynchronous assertion). Memories and the
-bridge's read-data and response registers have no reset.
+All units reset from ``core_rst_n`` (asynchronous assertion). Memories, the
+bridge's read-data and response registers, and the slave's held address,
+direction and bridge buses have no reset.
 
 Sample path
 -----------
