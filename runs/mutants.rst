@@ -11,8 +11,8 @@ observe can show it. The testbench may not reach inside the design.
    * - Mutant
      - Change
      - What it alters
-   * - 6
-     - ``rtl/core_regs.sv:488``, history clock gate enable
+   * - 7
+     - ``rtl/core_regs.sv:505``, history clock gate enable held high
      - clock edges of the idle history unit
    * - 94
      - ``rtl/loop_engine.sv:376``, ``fs_read_req`` stuck at 1 in
@@ -73,7 +73,7 @@ same on both in every run. Only the count of loop clock edges differs:
 
 The command's mutant run with the testbench that times the bus
 (``--only bench,mutants -j 4``, about ten minutes) passed both bars and
-reported 6, 94 and 108 as survivors:
+reported 6, 94 and 108 as survivors (RTL of release 1.3):
 
 .. code-block:: text
 
@@ -84,5 +84,12 @@ Not checked
 -----------
 
 The digest comparison was a scratch run and is not part of the repository.
-Mutants 6 and 108 were not simulated again for this record. Their reasons
+Mutants 7 and 108 were not simulated again for this record. Their reasons
 stand as written in the sign-off record.
+
+The command's mutant check of the RTL of commit 1965e57 (``--only
+lock,design,bench,coverage,mutants``) reported 7, 94 and 108 as survivors,
+29 of 30 caught and 18 of 20 in control logic. Mutant 7 is the history clock
+gate's enable held high, which was mutant 6 at line 488 before the bridge's
+assertion added lines above it. Mutant 94 was not simulated again with the
+digest above.
