@@ -11,10 +11,10 @@ order, and tightens the sample input and stream output budgets. Every other
 pin, the power grid and the clock tree are the same in both. The top uses the
 revision that matches its own floorplan revision.
 
-Both revisions are signed off at release 1.3, and the base layout at 150 MHz
+Both revisions are signed off at release 1.4, and the base layout at 150 MHz
 as ``pordenone_bb_150``: the three whole sign-off runs, made one after the
 other by ``make signoff`` from a clean checkout, ended in SIGNOFF PASS
-(Releases, Release 1.3). The sign-off command
+(Releases, Release 1.4). The sign-off command
 holds each revision to its own port budgets: the ECO revision's 3.9 ns sample
 inputs and 4.0 ns stream outputs stand in a limits file of the revision,
 which its configuration includes ahead of the block's limits (Port budgets).
@@ -22,7 +22,7 @@ which its configuration includes ahead of the block's limits (Port budgets).
 Outline and layers
 ------------------
 
-The outline is a rectangle of 2531.20 x 1699.42 um with its origin at the
+The outline is a rectangle of 2537.44 x 1703.20 um with its origin at the
 lower left corner (abstract LEF, ``SIZE``). The abstract has no ``SYMMETRY``
 statement, so the block is placed in orientation N, and the pin edges below
 hold for that orientation.
@@ -62,34 +62,36 @@ edges (plan, Floorplan):
      - Base revision
      - ECO revision
    * - ``sample_data[0]`` to ``[15]``, ``sample_valid``
-     - west, Metal3, y = 270.48 to 337.68 um, 4.20 um pitch
-     - south, Metal2, x = 1173.60 to 1357.92 um, 11.52 um pitch
+     - west, Metal3, y = 295.68 to 362.88 um, 4.20 um pitch
+     - south, Metal2, x = 1176.48 to 1360.80 um, 11.52 um pitch
    * - ``rst_core_n``, ``clk_core``
-     - south, Metal2, x = 1160.64 and 1164.48 um
+     - south, Metal2, x = 1163.52 and 1167.84 um
      - same
    * - ``hrdata[0]`` to ``[31]``, ``hreadyout``, ``hresp``, ``hclk``,
        ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
        ``haddr[0]`` to ``[15]``, ``hwdata[0]`` to ``[31]``
-     - east, Metal3, y = 192.78 to 574.98 um, 4.20 um pitch, ``hclk`` at
-       335.58 um
+     - east, Metal3, y = 196.56 to 578.76 um, 4.20 um pitch, ``hclk`` at
+       339.36 um
      - same
    * - ``tic``, ``irq``
-     - east, Metal3, y = 591.78 and 595.98 um
+     - east, Metal3, y = 595.56 and 599.76 um
      - same
    * - ``meas_data[0]`` to ``[63]``, ``meas_valid``, ``meas_last``,
        ``meas_ready``
-     - east, Metal3, y = 612.78 to 889.98 um, 4.20 um pitch
+     - east, Metal3, y = 616.56 to 893.76 um, 4.20 um pitch
      - same
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
        ``scan_out[0]`` to ``[7]``
-     - north, Metal2, x = 519.84 to 593.28 um, 4.32 um pitch
+     - north, Metal2, x = 526.08 to 599.52 um, 4.32 um pitch
      - same
 
-Release 1.3 moved the pins against release 1.2: the AHB group now stands at
-the south end of the east edge, the stream group north of ``tic`` and
-``irq``, and the west, south and north pins by up to 38 um, because the
-netlist synthesized for 150 MHz gave a new probe placement and a core 1.92 um
-wider (plan, Floorplan).
+Release 1.4 moved every pin against release 1.3, in the same order on the
+same edges: the east pins by 3.78 um north (and 6.24 um east with the
+outline), the west sample pins by 25.20 um north, the south pins by 2.88 to
+3.36 um east and the test pins by 6.24 um east. The bridge of release 1.4 adds
+17 registers, so the outline is 6.24 um wider and 3.78 um taller at the same
+starting utilization, and the probe placement gives new anchors (plan,
+Floorplan).
 
 The block reads nothing from ``htrans[0]``, because NONSEQ and SEQ transfers
 are served alike, but it is constrained like the other AHB inputs.
@@ -136,20 +138,19 @@ The block's share, at the full-load workload, fed along every TopMetal1 strap:
      - Drop in the block
      - Left to the top
    * - ``VDD``
-     - 0.04% (0.49 mV)
+     - 0.04% (0.46 mV)
      - 2.96%
    * - ``VSS``
-     - 0.04% (0.43 mV)
-     - 2.96%
+     - 0.03% (0.35 mV)
+     - 2.97%
 
 The drops come from the sign-off command's ir check in the whole run of the
-base layout of release 1.3 at 133 MHz (Releases, Release 1.3), at 76.88 mW in
-all, of which 61.78 mW in the standard cells and 15.11 mW in the memories
-(typical corner, workload run). At 150 MHz the same workload draws 85.85 mW,
-of which 69.05 mW in the standard cells, and the same check of the 150 MHz
-level reads 0.54 mV (0.05%) and 0.49 mV (0.04%). Release 1.2 had 0.61 mV on ``VDD`` and 0.48 mV on ``VSS`` at
-58.50 mW of standard-cell
-power. The drop is highest near (595, 1350) um on ``VDD`` and (1095, 363) um on ``VSS``. The figure holds each strap at the supply
+base layout of release 1.4 at 133 MHz (Releases, Release 1.4), at 75.65 mW in
+all, of which 60.55 mW in the standard cells and 15.11 mW in the memories
+(typical corner, workload run). At 150 MHz the same workload draws 84.47
+mW, of which 67.67 mW in the standard cells, and the same check of the
+150 MHz level reads 0.52 mV (0.04%) on ``VDD`` and 0.39 mV (0.03%) on ``VSS``. The drop is highest near (1554, 1009) um on
+``VDD`` and (1685, 1165) um on ``VSS``. The figure holds each strap at the supply
 along its whole length, so the drop along a strap between the top's TopMetal2
 crossings counts in the top's share. The plan estimates under 2 mA in a strap
 and about 1.5 mV along its whole length at 100 mW (plan, Floorplan).
@@ -180,41 +181,42 @@ figures are given for each corner:
      - Skew
      - Reference register arrival
    * - ``slow_1p08V_125C``
-     - 2.167 to 2.642 ns
-     - 0.476 ns
-     - 2.337 ns
+     - 1.901 to 2.370 ns
+     - 0.469 ns
+     - 2.122 ns
    * - ``typ_1p20V_25C``
-     - 1.355 to 1.663 ns
+     - 1.203 to 1.510 ns
      - 0.307 ns
-     - 1.483 ns
+     - 1.328 ns
    * - ``fast_1p32V_m40C``
-     - 0.881 to 1.095 ns
-     - 0.214 ns
-     - 0.991 ns
+     - 0.788 to 1.036 ns
+     - 0.247 ns
+     - 0.870 ns
 
 Insertion delay and skew are from the project's clock tree check
 (``make check-clock-tree``) on the routed base with the sign-off command's
-parasitics, against the limits of 3.0 ns and 0.6 ns. The earliest sink is
-a channel register at the slow corner and a register of the scorer at the
-others, and the latest a channel register (``g_channel[4]``'s
-``code_rate[31]``) at every corner. Insertion grew by 0.37 ns against release
-1.2, since 41 clock gates that stand over 300 um from their registers now
-drive them through two buffers (``runs/speed_grade.rst``). The reference
+parasitics, against the limits of 3.0 ns and 0.6 ns. At the slow corner the
+earliest sink is the clock pin of the history memory ``h[1].s[0]`` and the
+latest a stream register (``u_stream.slots[215]``); at the typical and fast
+corners the earliest is a register of ``core_regs`` (``write_data[7]``) and
+the latest the clock pin of the history memory ``h[1].s[2]``. The 42 clock
+gates that stand over 300 um from their registers drive them through two
+buffers (``runs/speed_grade.rst``). The reference
 register is the one that the SDC picks (``at_mean_arrival clk_core``) as the
 mean clock arrival, from which the port budgets count. Its arrival is the
 sign-off command's figure ``clock_arrival_clk_core_func_CORNER_ns`` in the
-whole run. The port skew of the registers on port paths is 0.169 ns at the
-slow corner (figure ``port_skew_ns`` of the sign-off clocks check). The ECO changed no clock net or clock cell, so the figures
-hold for both revisions.
+whole run. The port skew of the registers on port paths is 0.168 ns at the
+slow corner (figure ``port_skew_ns`` of the sign-off clocks check). The ECO
+changed no clock net or clock cell, so the figures hold for both revisions.
 
 The Liberty models carry the clock tree inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``
-(1.982 and 2.604 ns at the slow corner for a 0.1 ns clock transition, read by
+(1.587 and 2.186 ns at the slow corner for a 0.1 ns clock transition, read by
 ``scripts/liberty_ports.py``), and every setup, hold and clock-to-output arc
 counts from the ``clk_core`` pin. A top that launches the samples from
 registers clocked at the block's reference arrival meets the budgets below as
 they are written. ``hclk`` budgets count from the reference arrival at the
-``hclk`` registers in the same way (0.647 ns at the slow corner).
+``hclk`` registers in the same way (0.509 ns at the slow corner).
 
 Port budgets
 ------------
@@ -237,19 +239,19 @@ command's run of the revision at the slow corner.
      - Slack at 150 MHz
    * - ``sample_data``, ``sample_valid`` in
      - 3.0 ns
-     - setup -0.724 ns (``sample_valid``)
-     - +2.622 ns
-     - +1.789 ns
+     - setup -0.830 ns (``sample_data[4]``)
+     - +3.096 ns
+     - +2.263 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 3.4 ns
-     - clock-to-output 3.621 ns (``meas_valid``)
-     - +2.500 ns
-     - +1.667 ns
+     - clock-to-output 3.303 ns (``meas_data[46]``)
+     - +2.460 ns
+     - +1.627 ns
    * - ``meas_ready``, ``tic`` in; ``irq`` out
      - 3.0 ns
-     - setup -0.155 ns (``meas_ready``); clock-to-output 3.353 ns
-     - +2.027 ns
-     - +1.194 ns
+     - setup -0.069 ns (``meas_ready``); clock-to-output 3.008 ns
+     - +2.287 ns
+     - +1.454 ns
 
 .. list-table:: ECO revision, slow corner
    :header-rows: 1
@@ -260,18 +262,18 @@ command's run of the revision at the slow corner.
      - Slack at 133 MHz
    * - ``sample_data``, ``sample_valid`` in
      - 3.9 ns
-     - setup -0.019 ns (``sample_valid``)
-     - +1.049 ns
+     - setup 0.141 ns (``sample_data[14]``)
+     - +1.262 ns
    * - ``meas_data``, ``meas_valid``, ``meas_last`` out
      - 4.0 ns
-     - clock-to-output 3.565 ns (``meas_valid``)
-     - +1.900 ns
+     - clock-to-output 3.246 ns (``meas_data[46]``)
+     - +1.860 ns
 
 The setup figures are negative because the capture registers are clocked
-about 2.3 ns after the ``clk_core`` pin, and the clock-to-output figures hold
-that insertion delay too. The ECO revision's sample setup figure is 0.71 ns
-later than the base's because of the pin buffer and the 1.5 to 1.8 mm wire
-behind it.
+about 2.1 ns after the ``clk_core`` pin, and the clock-to-output figures hold
+that insertion delay too. The ECO revision's sample setup figure is 0.97 ns
+later than the base's because of the pin buffer and the wire of more than a
+millimetre behind it.
 
 Each ECO sample pin is the input of one ``sg13g2_buf_4`` placed at the pin,
 which drives the long wire to the capture registers near the west edge. The
@@ -283,9 +285,9 @@ pins present these capacitances, read from the func slow models:
    * - Revision
      - ``sample_data``, ``sample_valid``
    * - Base (west edge)
-     - 5.0 to 20.7 fF
+     - 12.1 to 29.2 fF
    * - ECO (south edge, pin buffers)
-     - 4.9 to 6.3 fF
+     - 4.8 to 6.3 fF
    * - ECO of release 1.0.1, without pin buffers
      - 170 to 276 fF
 
@@ -296,10 +298,10 @@ in the block's share. The other ports keep their budgets in both revisions:
 ``hclk``.
 
 For hold at the top, the fast models require the samples to stay stable for
-at most 0.782 ns (base) or 0.475 ns (ECO) after the ``clk_core`` edge at the
-block pin, and the stream outputs change no earlier than 1.283 ns (base) or
-1.227 ns (ECO) after it (``meas_data[24]``), at the same transitions and
-load.
+at most 0.638 ns (base) or 0.338 ns (ECO) after the ``clk_core`` edge at the
+block pin (``sample_data[5]``), and the stream outputs change no earlier than
+1.069 ns (base) or 1.003 ns (ECO) after it (``meas_data[16]``), at the same
+transitions and load.
 
 Resets
 ------
@@ -350,11 +352,11 @@ with both clocks at 25 MHz (40 ns) and in phase, and budgets of 10 ns on
      - Clock
    * - 0 to 6
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,563 each
+     - 1,565 each
      - ``clk_core``
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
-     - 1,562
+     - 1,565
      - ``clk_core``, then ``hclk`` after the lockup latch ``scan_lockup_7``
 
 The lengths are from the project's scan shift simulation of the routed base,
@@ -369,8 +371,8 @@ in mode ``func``, as level ``pordenone_bb_150``. ``hclk``, the scan shift
 clock, every port budget in nanoseconds and the 7.5 ns bound on the
 crossings and the test-mode reset are those of the 133 MHz grade. The ECO
 revision is not signed off at 150 MHz. Its slack at 6.667 ns was recorded
-(setup +0.057 ns, sample inputs +0.216 ns, stream outputs +1.067 ns) but is
-not a hand-off figure (``runs/speed_grade.rst``).
+(setup +0.090 ns, sample inputs +0.429 ns, stream outputs +1.027 ns) but is
+not a hand-off figure (``runs/release.rst``, Release 1.4).
 
 .. list-table:: The base layout at both grades
    :header-rows: 1
@@ -379,17 +381,17 @@ not a hand-off figure (``runs/speed_grade.rst``).
      - 133 MHz
      - 150 MHz
    * - worst setup slack, slow corner
-     - +0.890 ns
-     - +0.057 ns
+     - +0.923 ns
+     - +0.090 ns
    * - worst hold slack, fast corner
-     - +0.077 ns
-     - +0.077 ns
+     - +0.047 ns
+     - +0.047 ns
    * - standard-cell power, workload, typical corner
-     - 61.78 mW
-     - 69.05 mW
+     - 60.55 mW
+     - 67.67 mW
    * - power with the memories
-     - 76.88 mW
-     - 85.85 mW
+     - 75.65 mW
+     - 84.47 mW
    * - software's bus time per candidate, budget
      - 380 ``hclk`` cycles
      - 337 ``hclk`` cycles
@@ -399,7 +401,7 @@ The grade's SDC, ``pordenone_bb_150.sdc``, is the base SDC with the func
 period set to 6.667 ns, and its func models
 (``pordenone_bb_150_func_{slow,typ,fast}.lib``) are written from it with the
 same SPEF. Apart from the library name they equal the 133 MHz func models
-line for line (compared with ``diff`` at release 1.3), because no arc of a
+line for line (compared with ``diff`` at release 1.4), because no arc of a
 timing model depends on the period. The top uses them with its own 150 MHz
 clock definition.
 
@@ -516,9 +518,9 @@ resistances, in every file. The router's extraction reads 3% more
 capacitance than the sign-off command's, so its capacitance is scaled by
 1.087 at slow, 0.971 at typical and 0.854 at fast, where sign-off scales its
 own by 1.12, 1 and 0.88, and the factor stands in each file's ``*C_UNIT``
-line (``runs/speed_grade.rst``). At the typical corner the scaled total is
-1,092.2 pF, against the 1,098.3 pF of the sign-off command's extraction of
-the same layout.
+line (``runs/speed_grade.rst``). At the typical corner the scaled total of
+the nets' capacitances is 1,090.6 pF, against the 1,095.5 pF of wire
+capacitance in the sign-off command's extraction of the same layout.
 
 The setup and hold arcs of the models include the block's 5% OCV derates.
 The clock-to-output and clock tree arcs are nominal and take the top's own
@@ -538,7 +540,7 @@ Estimates and items not checked
   which neither sign-off nor the views use.
 - The models of release 1.2 were checked against the block's own timing at
   the sample and stream ports (the slack agreed to 1 ps for the sample
-  setup). Those of release 1.3 were not checked again, and no model has been
+  setup). Those of releases 1.3 and 1.4 were not checked again, and no model has been
   used in a top-level run.
 - IR drop is static. Current density and dynamic drop are not analysed.
 - Density is not checked, and the block has no metal fill.

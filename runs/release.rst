@@ -1,10 +1,133 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 26a55c2: the RTL of commit 1965e57, which mends two
+faults of the AHB bridge (``doc/design_review.rst``, L4 and L5), laid out
+with the flow of release 1.3, base at 150 MHz and the ECO revision on it.
+
+The bridge faults, before and after the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run below is ``signoff run signoff/pordenone_bb.toml --only bench`` on
+the working tree with the specification's testbench, whose registers run now
+checks refused reads of ``SCORE[11]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - ``ahb_slave`` of release 1.3, ``core_regs`` with the mend and the
+       assertion
+     - 14 of 15 runs passed; the resets run failed at 62,591.0 ns:
+       ``Assertion failed in pordenone_bb_tb.dut.u_regs.assert_bridge_bus_held``
+       (the ``IRQ_ENABLE`` write that ``hresetn`` cuts)
+   * - ``ahb_slave`` and ``core_regs`` of release 1.3
+     - 14 of 15 runs passed; the registers run failed at 169,518.7 ns:
+       ``SCORER_STATUS after refused reads of SCORE[11] (0x002c): read
+       0x00000100, expected 0x00000104``
+   * - commit 1965e57
+     - 15 of 15 runs passed
+
+At commit 1965e57, ``--only lock,design,bench,coverage,mutants`` passed at
+133 MHz with 98.32% of lines and 96.72% of branches covered, and 29 of 30
+drawn mutants (18 of 20 in control logic) caught; the three survivors are
+those of release 1.3 (``runs/mutants.rst``). ``--only lock,design,bench`` of
+``pordenone_bb_150`` passed.
+
+Layout
+~~~~~~
+
+Synthesis at 6.667 ns gave 56,198 logic cells and 12,520 registers (12,503
+at release 1.3), and the floorplan an outline of 2537.44 x 1703.20 um. The
+router read at global route a worst setup slack of -0.222 ns at 6.667 ns, on
+the register file's read (``u_regs.access_address[2]`` to
+``u_regs.bridge_rdata[3]``), and an overflow of 5,237 tracks on 2,246 gcell
+edges against its capacity cuts, most of it in the corridor between the
+history columns (``runs/congestion_1_4.png``). After the repair on routed
+wires it read +0.049 ns of setup and +0.048 ns of hold slack, with no
+detailed routing violation. The layouts that the working tree built (base
+DEF ``63853539``, ECO ``6f838230``) equal those of the clean checkout below.
+
+On them, before the whole runs: ``--only crossings,structure,equiv`` of
+``pordenone_bb`` passed, with the static crossing naming
+``u_ahb.held_addr``; ``--only slack`` of ``pordenone_bb_150`` passed with
+setup +0.090 ns and hold +0.047 ns. The ECO revision's slack at 6.667 ns was
+recorded with ``CORE_PERIOD=6.667`` in the environment of ``signoff run
+signoff/pordenone_bb_eco.toml --only slack``: slack passed in every mode and
+corner, setup +0.090 ns, hold +0.047 ns, sample inputs +0.429 ns
+(``sample_data[14]`` to ``u_intake.capture_data[14]``) and stream outputs
++1.027 ns (``meas_data[46]``). This run is a record, not a sign-off of the
+ECO revision at 150 MHz.
+
+Clean-checkout make signoff, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RECORD=1`` ran at its defaults (``THREADS`` 8,
+``SIGNOFF_JOBS`` 7) in a fresh clone of 26a55c2 with an empty ``build/``
+and the specification's lock beside it, from 07:15:07 to 11:55:03 UTC on
+2026-12-23 (4 hours 40 minutes). ``RECORD=1`` renewed ``runs/signoff.csv``, which is
+committed after the release commit, so the record check of each whole run
+wrote its figures and compared none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Time
+     - Result
+   * - synthesis to GDS of both revisions, with their views
+     - 07:15:07 to 07:31:32
+     - 16 minutes 25 seconds
+     - DEF hashes base ``63853539``, ECO ``6f838230``, those of the working
+       tree's layouts
+   * - base whole run at 133 MHz, ``-j 7``
+     - 07:31:32 to 08:59:07
+     - 1 hour 28 minutes
+     - SIGNOFF PASS pordenone_bb: 29 passed
+   * - ECO whole run, ``-j 7``, with the base layout's checks beside it
+     - 08:59:07 to 10:27:04
+     - 1 hour 28 minutes
+     - SIGNOFF PASS pordenone_bb_eco: 30 passed; base checks passed
+   * - base whole run at 150 MHz, ``-j 7``, with the ECO layout's checks
+       beside it
+     - 10:27:04 to 11:54:59
+     - 1 hour 28 minutes
+     - SIGNOFF PASS pordenone_bb_150: 29 passed; ECO checks passed
+
+The goal ``cell_power_mw`` passed in every run: 60.546 mW (base, at most
+62.2), 60.645 mW (ECO, at most 62.2) and 67.672 mW (150 MHz, at most
+70.0). The DRC check took 5,240 s (base), 5,257 s (ECO) and 5,262 s (150 MHz). Beside the ECO whole run the test
+command ran once in a clean clone (below), and a ``--only slack`` run and
+``make picture`` ran in the working tree during the base whole run.
+
+.. code-block:: text
+
+   samples: 3140, every 5 s, over 263.5 min
+   machine memory: 47.2 GiB
+   peak of pordenone_bb: 24.4 GiB at minute 25
+   peak of pordenone_bb_150: 23.2 GiB at minute 198
+   peak of pordenone_bb_eco: 25.6 GiB at minute 116
+   peak of the runs together: 25.6 GiB at minute 116
+   peak of the whole process tree: 26.1 GiB at minute 116
+   peak in use on the machine: 25.9 GiB at minute 116
+
+Release runs, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release runs of the command (``--release``) were not made for release
+1.4. The whole ``make signoff`` took 4 hours 40 minutes, and the time left in the
+working day was not enough for three more runs of about half an hour each
+after it, nor for a second ``make signoff`` without ``RECORD=1``.
+
 Release 1.3
 -----------
 
-Release 1.3 is commit afaf2a8: the base layout built for 150 MHz and signed
+Release 1.3 is commit afaf2a8, the release before release 1.4: the base layout built for 150 MHz and signed
 off at 133 MHz (``pordenone_bb``) and at 150 MHz (``pordenone_bb_150``), and
 the ECO revision on it, with the RTL of release 1.1
 (``runs/speed_grade.rst``).

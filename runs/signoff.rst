@@ -1,6 +1,86 @@
 Whole sign-off runs
 ===================
 
+Release 1.4, from a clean checkout
+----------------------------------
+
+``make signoff RECORD=1`` at its defaults ran in a fresh clone of commit
+26a55c2 with an empty ``build/`` and the specification's lock beside it, on
+the layouts of the RTL of commit 1965e57 (base DEF ``63853539``, ECO DEF
+``6f838230``). Its steps, times and memory are in ``runs/release.rst``
+(Release 1.4). The three whole runs ended in SIGNOFF PASS (base 29 passed,
+ECO 30 passed, 150 MHz 29 passed); the lock and goals items passed,
+and the record check wrote the figures of ``runs/signoff.csv`` and compared
+none.
+
+.. list-table:: Worst slack of each mode and corner, release 1.4 (ns; setup includes output and recovery checks; TNS is 0 everywhere)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - base 133 MHz, ``func``
+     - +0.923
+     - +2.938
+     - +3.163
+     - +0.137
+     - +0.114
+     - +0.047
+   * - base 150 MHz, ``func``
+     - +0.090
+     - +2.213
+     - +2.549
+     - +0.137
+     - +0.114
+     - +0.047
+   * - base, ``shift``
+     - +1.649
+     - +3.929
+     - +5.229
+     - +0.124
+     - +0.074
+     - +0.047
+   * - ECO, ``func``
+     - +0.923
+     - +2.101
+     - +2.565
+     - +0.137
+     - +0.114
+     - +0.047
+   * - ECO, ``shift``
+     - +1.634
+     - +3.920
+     - +5.224
+     - +0.123
+     - +0.074
+     - +0.047
+
+Static IR drop is 0.461 mV on ``VDD`` (0.04%) and 0.348 mV on ``VSS``
+(0.03%) at 133 MHz in both revisions, and 0.517 and 0.390 mV at 150 MHz. The
+command's clock figures at the slow corner are 2.122 ns (ECO 2.123) of mean
+latency, 0.432 ns of skew and 0.168 ns of port skew.
+
+The project's checks of the same ``make signoff``:
+
+.. code-block:: text
+
+   base: PASS scan_shift: 8 chains of 1565,1565,1565,1565,1565,1565,1565,1565 registers shift exactly
+   base: PASS xprop: 0 cycles with an unknown control output
+   base: PASS clock_tree: insertion 2.370 ns (limit 3.0), skew 0.469 ns (limit 0.6), 3 of 3 corners, route, sign-off parasitics
+   base: PASS idle_power: 3.46% of full load (idle 2.093 mW, workload 60.546 mW, limit 15%)
+   base: PASS idle_power: idle 1.7087 mW against full load 53.1729 mW, 3.2% (limit 15%), route with sign-off parasitics
+   base: PASS targets: floorplan: floorplan utilization 52.19%, 12357 clk_core registers gated, 71 on the free clock in the register file; route: route utilization 56.75%, 12357 clk_core registers gated, 72 on the free clock in the register file
+   eco: PASS scan_shift: 8 chains of 1565,1565,1565,1565,1565,1565,1565,1565 registers shift exactly
+   eco: PASS xprop: 0 cycles with an unknown control output
+   eco: PASS clock_tree: insertion 2.371 ns (limit 3.0), skew 0.469 ns (limit 0.6), 3 of 3 corners, eco, sign-off parasitics
+   eco: PASS idle_power: 3.69% of full load (idle 2.239 mW, workload 60.645 mW, limit 15%)
+   eco: PASS idle_power: idle 1.8555 mW against full load 53.2714 mW, 3.5% (limit 15%), eco with sign-off parasitics
+   eco: PASS targets: floorplan: floorplan utilization 52.19%, 12357 clk_core registers gated, 71 on the free clock in the register file; eco: eco utilization 56.75%, 12357 clk_core registers gated, 72 on the free clock in the register file
+
 Release 1.3, from a clean checkout
 ----------------------------------
 

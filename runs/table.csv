@@ -74,3 +74,7 @@ signoff_afaf2a8_150,whole sign-off,0.057,0.000,0.077,3883,0,1460318,release 1.3:
 release_afaf2a8_base,release sign-off,0.890,0.000,0.077,3883,0,,release 1.3: --release -j 4 at afaf2a8 on that make signoff layout; SIGNOFF PASS 30 passed; 26 minutes
 release_afaf2a8_150,release sign-off,0.057,0.000,0.077,3883,0,,release 1.3: --release -j 4 at afaf2a8; pordenone_bb_150 SIGNOFF PASS 30 passed; 28 minutes
 release_afaf2a8_eco,release sign-off,0.890,0.000,0.077,,0,,release 1.3: --release -j 4 at afaf2a8; SIGNOFF PASS 31 passed; 29 minutes
+bridge_1965e57_route,routed,0.049,0.000,0.048,5237,0,2351268,RTL of 1965e57 (bridge mends); router at 6.667 ns after the repair on routed wires; global route -0.222 on the register file's read; DEF 63853539
+signoff_26a55c2_base,whole sign-off,0.923,0.000,0.047,5237,0,1462154,release 1.4: make signoff RECORD=1 in a clean clone of 26a55c2; SIGNOFF PASS 29 passed (record written; not compared); cell_power 60.55 mW; 1 hour 28 minutes
+signoff_26a55c2_eco,whole sign-off,0.923,0.000,0.047,,0,1462463,release 1.4: same make signoff; SIGNOFF PASS 30 passed (record written; not compared); cell_power 60.64 mW; 1 hour 28 minutes
+signoff_26a55c2_150,whole sign-off,0.090,0.000,0.047,5237,0,1462154,release 1.4: same make signoff; pordenone_bb_150 SIGNOFF PASS 29 passed (record written; not compared); cell_power 67.67 mW; 1 hour 28 minutes
