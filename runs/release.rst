@@ -102,7 +102,7 @@ wrote its figures and compared none.
 The goal ``cell_power_mw`` passed in every run: 60.546 mW (base, at most
 62.2), 60.645 mW (ECO, at most 62.2) and 67.672 mW (150 MHz, at most
 70.0). The DRC check took 5,240 s (base), 5,257 s (ECO) and 5,262 s (150 MHz). Beside the ECO whole run the test
-command ran once in a clean clone (below), and a ``--only slack`` run and
+command ran once in a clean clone of 86653e5 and passed in 15 minutes 4 seconds, and a ``--only slack`` run and
 ``make picture`` ran in the working tree during the base whole run.
 
 .. code-block:: text
