@@ -539,7 +539,7 @@ Addresses are byte addresses. Reset values apply at ``rst_core_n``, except
        cycle after each completion, PREDICTED write, START and read of
        ``SCORE[11]``. A lone candidate is active for 773 cycles, its 768 reads
        and five in which the lanes drain. The first completion after reset
-       counts from the reset.
+       counts from the reset, one cycle fewer.
    * - 0x0034
      - DUMP_CYCLES
      - RO
